@@ -6,7 +6,10 @@
 # that otherwise feeds the leaf buffers, at the end of a long branch wire: in
 # run 9, 19 averager registers saw 539 ps of clock slew at typical against
 # 150 ps. Such registers get a leaf buffer of their own beside them, so that
-# they sit one buffer down like their neighbours.
+# they sit one buffer down like their neighbours. The gated averager tree
+# (datapath_clk) gets the same rule: in run 10, 6 butterfly registers on its
+# branch nets saw 419 ps. The lane and sclk trees keep their registers on
+# branches, where the plan puts the capture flip-flops on a short first branch.
 #
 # The sclk tree's root drove 16 buffers against the Liberty fanout limit of 8.
 # A net over the limit gets its loads split by location under new buffers of
@@ -16,6 +19,11 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set max_fanout 8
 set leaf_master [$db findMaster sg13g2_buf_8]
+set leaf_trees  {clknet_*core_clk clknet_*datapath_clk}
+# A later run of this script (the ECO) names its buffers apart
+if {![info exists leaf_prefix]} {
+  set leaf_prefix clock
+}
 
 proc is_tree_cell {inst} {
   set master [[$inst getMaster] getName]
@@ -65,13 +73,22 @@ proc hang_under_buffer {block master net loads name} {
 }
 
 # ===========================================================================
-# Registers on branch nets of the core tree
+# Registers on branch nets of the core tree and its gated averager tree
 # ===========================================================================
+
+proc on_leaf_tree {net} {
+  foreach pattern $::leaf_trees {
+    if {[string match $pattern [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set leaf_count 0
 set moved 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*core_clk [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![on_leaf_tree $net]} {
     continue
   }
   set buffers 0
@@ -96,7 +113,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach group [location_groups $registers $max_fanout] {
-    hang_under_buffer $block $leaf_master $net $group "clock_leaf_$leaf_count"
+    hang_under_buffer $block $leaf_master $net $group "${leaf_prefix}_leaf_$leaf_count"
     incr leaf_count
     incr moved [llength $group]
   }
@@ -127,7 +144,7 @@ foreach net [$block getNets] {
   }
   set master [[$driver getInst] getMaster]
   foreach group [location_groups $loads $max_fanout] {
-    hang_under_buffer $block $master $net $group "clock_split_$split_count"
+    hang_under_buffer $block $master $net $group "${leaf_prefix}_split_$split_count"
     incr split_count
   }
   utl::info FLW 61 "clock_leaves: [$net getName] drove [llength $loads] loads, now split under new buffers."

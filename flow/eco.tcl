@@ -43,6 +43,11 @@ proc start_global_routes {} {
 remove_fillers
 start_global_routes
 
+# The sclk tree's test clock moves up the core tree before any repair reads
+# the shift timing (eco_clock.tcl)
+source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
+retap_test_clock u_core.u_clock_reset.u_sclk_mux.u_cell 0.7
+
 # ===========================================================================
 # Shift mode: hold
 # ===========================================================================
@@ -83,6 +88,15 @@ set_propagated_clock [all_clocks]
 report_slack "func before"
 
 source $::env(PROJECT_ROOT)/flow/lane_trim.tcl
+refresh_global_routes
+
+# SRAM clock pins over 0.4 ns of slew at the slow corner get a buffer of their
+# own, and registers left on branch nets of the core tree or the gated
+# averager tree a leaf buffer (clock_leaves.tcl, which names its buffers apart
+# here and finds nothing on a tree that it has already served)
+isolate_sram_clocks 0.4
+set leaf_prefix eco_clock
+source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 refresh_global_routes
 
 # The SRAMs' typical-corner Liberty allows less input slew than the slow and
@@ -179,10 +193,16 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr changed
     }
+  }
+}
+foreach net $::eco_rewired_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
   }
 }
 puts "eco: $changed nets to route again"

@@ -22,7 +22,14 @@ proc drive_long_nets {threshold} {
       continue
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || [$inst isDoNotTouch]} {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    # An input pad's signal net counts as well (run 10: test_mode at 1.43 ns
+    # against 1.2 ns), but not a clock pad's tree or a lane data pad, whose
+    # delay to the capture flip-flops is trimmed
+    if {[[$inst getMaster] isPad]
+        && ([$net getSigType] ne "SIGNAL" || [string match u_pad_rxd* [$inst getName]])} {
       continue
     }
     set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
