@@ -202,3 +202,40 @@ it then stood, and fixed where it failed. The table uses the same columns.
        ``resets`` (frame-pair count across a flush and a ``SYMBOL`` reset).
        The flush half failed before the change. The ``SYMBOL`` half passed on
        both designs.
+
+3 Third reading
+===============
+
+A third reading of the plan and the requirements, again without running
+anything, raised five cases. Each is one of the cases above, worked from the
+same paragraphs of the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 15
+
+   * - Case
+     - Entry
+     - Test result
+   * - Raising ``cs_n`` clears the request before the core takes it
+     - 12
+     - passed
+   * - Subtracting the live frequency term high-passes the close-in noise
+     - 15
+     - passed
+   * - Residual phase near 180 degrees wraps
+     - 16
+     - passed
+   * - A first sample equal to the training word shifts I against Q
+     - 14
+     - passed
+   * - A core reset that ends inside a frame releases the decoder mid-frame
+     - 13
+     - passed
+
+Their tests ran again on the design at commit 694a8ae (the RTL has not changed
+since the freeze): ``host_cases_tb`` (cases 1 and 5, Verilator and Icarus, seeds
+1 to 3), ``lanes_tb`` with ``first=a``, ``first=b`` and ``first=ab``, and
+``residual_cases.py``, which held bins 2 and 4 within 0.12 dB at three loop
+gains and offsets of +179.5, 180 and -179.5 degrees within 0.16 dB. No design
+change was needed and the entries above stand.
