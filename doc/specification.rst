@@ -315,7 +315,11 @@ corner against 0.15 ns to rise), so the falling-edge capture flip-flops see
 the clock about 0.6 ns later than the rising-edge ones, and each data bit
 arrives about 0.6 ns later when it falls. Each data path from pad to capture
 flip-flop is matched to its branch's insertion within 0.8 ns at both corners,
-for both data transitions. The ``sclk`` tree is local to the east pads.
+for both data transitions. The plan puts the ``sclk`` tree at the east pads,
+but in run 10 the placer put the SPI unit left of the core's middle (test
+multiplexer at x = 772 um, ``sclk`` and ``miso`` pads at the east edge), so
+``sclk`` and ``miso`` each cross about 1.9 mm of the core. No placement
+region holds the unit at the east pads yet; this stays open.
 
 The tree builder balances the SRAM clock pins with the registers at the
 pins, without the macros' internal clock delay. It hangs the averager's clock
@@ -333,7 +337,26 @@ feeds leaf buffers, at the end of a long branch wire. Each such group of
 registers gets a leaf buffer of its own beside it, so that it sits one buffer
 down like its neighbours. A tree net that drives more than 8 loads, as the
 ``sclk`` root did with 16, gets its loads split by location under new buffers
-of the driver's kind, which adds the same stage to every load.
+of the driver's kind, which adds the same stage to every load. The gated
+averager tree gets the same leaf rule as the core tree; the lane and ``sclk``
+trees do not, because their capture flip-flops belong on the short first
+branch.
+
+The ECO stage makes three more clock edits on the routed design, each on
+extracted parasitics:
+
+- In shift the ``sclk`` tree hangs from the core tree through the test
+  multiplexer, whose test input the tree builder treats as one more core sink.
+  The ``miso`` register then sees the whole core tree before its falling edge
+  and the pad drives the tester's 10 pF for about 5 ns, which missed the shift
+  mode's output budget by 0.45 ns in run 10. The test input is moved up the
+  core tree to the first tree net at least 0.7 ns earlier than its leaf.
+- An SRAM clock pin whose slew passes 0.4 ns at the slow corner, at the end
+  of a tree wire that runs around the FFT SRAM block, gets a strong buffer of
+  its own beside it (run 10: ``u_fft_ram0`` ``B_CLK`` at 0.42 ns against the
+  macro's 0.38 ns at the fast corner).
+- Registers on branch nets are given leaf buffers again, which serves a tree
+  that was built before the gated tree had the rule.
 
 Skew is the spread of arrivals over the sinks that share an active edge.
 Skew, insertion and lane mismatch are measured on the routed design at the

@@ -180,7 +180,24 @@ mend_hold $::env(HOLD_SLACK_MARGIN)
 repair_design_helper
 report_slack "func after"
 
+# Only new, resized or moved cells may move in legalization: cells that the
+# repairs left alone are locked around it, so that their routes stay (in run
+# 10 the legalizer nudged unchanged cells as well, and 3,809 nets were routed
+# again)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] unchanged cells held in legalization"
 global_connect
 
 # Wires of every net on a new, moved or resized instance are rebuilt
