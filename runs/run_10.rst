@@ -104,8 +104,11 @@ DRC markers are the free-space fill on Metal2 and Metal3, placed 0.21 um from
 drawn metal where the filler rule asks 0.42 um. The fill was corrected
 (commit aadb56a) and the GDS of run 10 made again from its ``6_final.gds``
 with the steps of ``flow/finish_gds.sh``: the density deck then found no
-marker (Metal2 41.3%, Metal3 53.3%, GatPoly 18.9%; 44.7% and 56.4% with the first fill), but the
-sign-off DRC on the new GDS had not finished when these records were written.
+marker (Metal2 41.3%, Metal3 53.3%, GatPoly 18.9%; 44.7% and 56.4% with the first fill). The
+sign-off command's DRC on that GDS (``--only drc``, commit aadb56a, 2,741 s)
+then passed every item of the main deck; it counted 615 markers where a bond
+pad meets its I/O cell inside the kit's black boxes, as in every run, and did
+not run the extra rules.
 
 The own checks after the command: the ``clk`` tree's skew is 0.76 ns at the
 slow corner against 0.6 ns (0.86 ns in run 8; the fast corner passes), with
