@@ -132,6 +132,8 @@ refresh_global_routes
 # -0.95 ns before any other repair)
 source $::env(PROJECT_ROOT)/flow/eco_drive.tcl
 drive_long_nets 1.0
+# SRAM outputs within 10% of their 64 fF limit
+drive_sram_outputs 57.6e-15
 refresh_global_routes
 
 # Slew and load keep 10% from their limits, for what the incremental route
