@@ -39,13 +39,13 @@ and moved the gate up the core tree (``flow/gate_branch.tcl``):
    gate_branch: ... from clknet_8_226_0_core_clk to clknet_1_1_0_core_clk, gated mean 4.930
    gate_branch: ... gated mean arrival 3.246 ns, core 3.244 ns
 
-=========================  =================  ==================
+==========================  =================  ==================
 ``clk`` at the slow corner  Tree b             Tree c
-=========================  =================  ==================
+==========================  =================  ==================
 Sinks, SRAM pins included   3.09 to 4.60 ns    3.09 to 3.71 ns
 Skew                        2.63 ns            0.62 ns
 Gated registers, mean       4.28 ns            3.25 ns
-=========================  =================  ==================
+==========================  =================  ==================
 
 The lane table on tree c showed the lane data 0.6 to 1.8 ns ahead of their
 clock branches, against the 0.8 ns limit (``rxd_b[7]``, falling-edge capture,

@@ -33,6 +33,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 8      0619e54  4     GDS, sign-off    -2.71     -64.99     -1.94      0         0/19   52.1%
 9      ded506e  4     ECO, timing      -0.77     -3.95      -0.15      n/a       0/n/a  n/a
 10     ea3d65e  4     GDS, sign-off    -0.35     -1.13      -0.20      0         0/0    52.6%
+11     a96c2ee  4     GDS, sign-off    -0.09     -0.52      0.015      n/a       0/0    52.7%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -48,7 +49,9 @@ the ECO stage on the routed database of run 8, read by the sign-off command's
 timing, layout and crossing checks only. Run 10 is ``make signoff`` from a
 clean clone with the rewritten ECO stage; its DRC column counts the router's
 markers and the density deck's, not the sign-off DRC's fill spacing markers
-(see its record).
+(see its record). Run 11 is a second round of the ECO stage on run 10's
+routed database, followed by the GDS, the whole sign-off run and the own
+checks; its stages before the ECO are run 10's.
 
 2 Records
 =========
@@ -63,3 +66,4 @@ markers and the density deck's, not the sign-off DRC's fill spacing markers
 .. include:: run_08.rst
 .. include:: run_09.rst
 .. include:: run_10.rst
+.. include:: run_11.rst

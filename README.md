@@ -9,9 +9,9 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 10](doc/images/routed.png)
+![Routed layout, run 11](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 10, scaled down
+The picture is the flow's final routing view of run 11, scaled down
 (`make picture`): the FFT SRAMs in the north-east, the window SRAM beside
 them, the delay SRAM in the centre and the two bin SRAMs on the south edge,
 with the lane pads on the west side and the host pads on the east.
@@ -20,13 +20,16 @@ with the lane pads on the west side and the host pads on the east.
 
 The design is **not signed off**. Run 10 is `make signoff` from a clean clone
 (synthesis to routing at commit 466d68b, the ECO stage onward at commit
-ea3d65e; the record in `runs/run_10.rst` says why and what differs), and the
-sign-off command ran in full on it, DRC and LVS included. The RTL is frozen,
-with the outline of the specification, section 6.2. The figures below come
-from run 10 unless the row says otherwise; `runs/runs.rst` holds the runs
-table and the record of each run, and `signoff/pending` lists every miss with
-its figure. Commit aadb56a corrects the fill that run 10's DRC failed; the
-DRC run on the GDS made again with it had not finished at this commit.
+ea3d65e; `runs/run_10.rst` says why). Run 11 takes run 10's routed database
+through a second ECO round at commit a96c2ee, the finish, the GDS, the whole
+sign-off run (DRC and LVS included, with `--record`) and the own checks
+(`runs/run_11.rst`). A clean `make signoff` now runs both ECO rounds itself
+and has not been run yet. The RTL is frozen, with the outline of the
+specification, section 6.2. The figures below come from run 11 unless the row
+says otherwise; `runs/runs.rst` holds the runs table and the record of each
+run, `runs/signoff.csv` the figures that the sign-off command recorded from
+run 11 (written by `signoff run --record`, not by hand), and
+`signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,47 +39,54 @@ DRC run on the GDS made again with it had not finished at this commit.
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `signoff`, mutants |
-| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 10 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 10 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 10 |
-| Utilization (cells and SRAMs over core) | 53% | 52.6% | `scripts/utilization.tcl`, run 10 |
-| Die aspect | within 1:1.2 | 1.10 (3,040 x 2,770 um) | run 10 |
-| Setup, func, slow corner | no negative slack | -0.35 ns (10 endpoints) | `signoff`, slack, run 10 |
-| Hold, func and shift, fast corner | no negative slack | -0.20 ns (21 endpoints) | `signoff`, slack, run 10 |
-| miso in shift, slow corner | no negative slack | -0.45 ns | `signoff`, slack, run 10 |
-| clk skew and insertion, slow / fast | 0.6 ns, 3.5 ns | 0.76 ns / passes, 3.26 ns | `scripts/clock_tree.tcl`, run 10 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 10 |
-| Lane data-to-clock mismatch | 0.8 ns | passes at both corners | `scripts/lane_table.tcl`, run 10 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 10 |
-| LVS | clean | passes | `signoff`, lvs, run 10 |
-| Static IR drop per rail | 3% | 1.24% | `signoff`, ir, run 10 |
-| Power on the workload | none stated | 113.9 mW | `signoff`, power, run 10 |
-| Antennas | the kit's rules | 3 nets over (Metal3 ratio 203 to 812) | `signoff`, antenna, run 10 |
-| Antennas, strict deck | 220 may stand | 30 markers | `make antenna-strict`, run 10 |
-| Density after fill | the kit's density rules | 0 markers | `make gds`, run 10, and the GDS made again at aadb56a |
-| DRC, the kit's main deck | no marker | 1,234,216 filler spacing markers (M2Fil.c, M3Fil.c), all else clean; extra rules not run | `signoff`, drc, run 10 |
-| Four chains, about equal | 4 | 2,075 each | `make own-checks`, run 10 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains | `tests/scan/run.sh`, run 10 |
+| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 11 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 11 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 11 |
+| Utilization (cells and SRAMs over core) | 53% | 52.7% | `scripts/utilization.tcl`, run 11 |
+| Die aspect | within 1:1.2 | 1.10 (3,040 x 2,770 um) | run 11 |
+| Setup, func, slow corner | no negative slack | -0.088 ns (11 endpoints, 0.52 ns in all) | `signoff`, slack, run 11 |
+| Hold, func and shift, all corners | no negative slack | +0.015 ns (fast) | `signoff`, slack, run 11 |
+| miso in shift, slow corner | no negative slack | +0.18 ns | `signoff`, slack, run 11 |
+| Clock pins, port registers | the kit's limits | passes | `signoff`, clocks, run 11 |
+| Slew, load, fanout | the Liberty limits | 3 SRAM outputs at 65.7 to 70.7 fF against 64 fF | `signoff`, electrical, run 11 |
+| clk skew and insertion, slow / fast | 0.6 ns, 3.5 ns | 0.70 ns, 3.20 ns / 0.44 ns | `scripts/clock_tree.tcl`, run 11 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 11 |
+| Lane data-to-clock mismatch | 0.8 ns | passes at both corners | `scripts/lane_table.tcl`, run 11 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 11 |
+| LVS | clean | passes | `signoff`, lvs, run 11 |
+| Static IR drop per rail | 3% | 1.24% (VDD), 1.03% (VSS) | `signoff`, ir, run 11 |
+| Power on the workload | none stated | 114.1 mW | `signoff`, power, run 11 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 11 |
+| Antennas, strict deck | 220 may stand | 0 markers | `make antenna-strict`, run 11 |
+| Density after fill | the kit's density rules | 0 markers | `make gds`, run 11 |
+| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 11 |
+| Four chains, about equal | 4 | 2,075 each | `make own-checks`, run 11 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains | `tests/scan/run.sh`, run 11 |
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
 - Nets that join logic on both sides of the FFT SRAM block route around it,
   far longer than placement estimates. The ECO buffers their drivers
-  (`flow/eco_drive.tcl`), but the rerouted nets still cost what the ECO did
-  not see: it estimated +0.09 ns of setup and +0.05 ns of hold, and sign-off
-  reads -0.35 and -0.20 ns. A second ECO round on extracted parasitics, or a
-  placement that keeps the FFT datapath in the channel between the SRAM rows,
-  is the next step.
-- The core tree's skew at the slow corner is 0.76 ns against 0.6 ns, led by
-  the early clock pins of `u_bin_ram0`.
+  (`flow/eco_drive.tcl`) and runs twice on extracted parasitics; after the
+  second round the ECO read +0.06 ns of setup and sign-off -0.09 ns
+  (twiddle lookup into the butterfly). A placement that keeps the FFT
+  datapath in the channel between the SRAM rows is not tried yet.
+- The core tree's skew at the slow corner is 0.70 ns against 0.6 ns: the
+  `fft_write_data` registers' leaf buffers hang at the end of a 0.5 pF tree
+  net that runs around the FFT SRAM block (3.20 ns), and the earliest sink is
+  `u_bin_ram0`'s clock pin (2.50 ns).
+- Three SRAM output nets run 250 to 280 um to their capture registers and
+  load the pins past 64 fF. The ECO now buffers such pins
+  (`drive_sram_outputs`, commit 840d86b), which no sign-off run has read yet.
+- The placer put the SPI unit left of the core's middle, not at the east pads
+  as the plan says, so `sclk` and `miso` cross about 1.9 mm of the core.
 - The `cs_n` path into its `clk` synchronizer has a bound only from a
   `clk`-referenced arrival; the crossing check asks for one from `sclk`,
   whose 30 ns host timing the one-period bound cannot hold. CI's early
   sign-off lists it under an `early/` pending row.
-- `miso` misses the shift mode's 10 ns output budget at 25 MHz because it is
-  launched on the falling edge and drives 10 pF.
-- Three nets behind the ECO's strong buffers break the antenna ratio, and
-  the strict antenna deck finds 30 markers.
+- `miso` meets the shift mode's 10 ns output budget by 0.18 ns only because
+  the ECO moves the `sclk` test clock up the core tree; the pad alone takes
+  about 5 ns into the tester's 10 pF.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells; they took over an hour on this die in run 8.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
@@ -93,8 +103,10 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   capture is armed in the cycle of a pair, need two host requests at once, or
   hold `phase_cordic`'s start flag at 1. No chip-level run sets a carrier
   phase offset, so the 180 degree case is covered at unit level only.
-- `runs/signoff.csv` is not written yet, so the record check stays open, and
-  the hand-off views (`make views`) have not been run.
+- The hand-off views (`make views`) have not been run.
+- Run 11's database is run 10's with a second ECO round by a newer script
+  than run 10's first; a clean `make signoff` of this commit runs both rounds
+  with the new script and has not been run.
 - CI takes about 40 minutes, 21 of them in the flow to placement (local run
   of commit ea3d65e: 7 of 7 steps passed).
 
@@ -126,7 +138,8 @@ and pad cells, which lies on TopMetal2 by the kit's design, as wires above
 the top signal layer (34 pad nets). That item stays open in
 `signoff/pending` as a fault of the command, and `scripts/route_layers.py`,
 run by `make own-checks`, stands in for it: no routed signal wire or via lies
-above Metal5 (0 of 99,125 nets in run 10).
+above Metal5 (0 of 99,259 nets in run 11). The check was tried again in run
+11 with signoff 1.6d and still counts the pad metal.
 
 ## Use
 
