@@ -207,7 +207,7 @@ it then stood, and fixed where it failed. The table uses the same columns.
 ===============
 
 A third reading of the plan and the requirements, again without running
-anything, raised five cases. Each is one of the cases above, worked from the
+anything, raised six cases. Each is one of the cases above, worked from the
 same paragraphs of the plan:
 
 .. list-table::
@@ -232,6 +232,9 @@ same paragraphs of the plan:
    * - A core reset that ends inside a frame releases the decoder mid-frame
      - 13
      - passed
+   * - A lane flush or symbol-path reset splices two signals into one pair
+     - 17
+     - passed
 
 Their tests ran again on the design at commit 694a8ae (the RTL has not changed
 since the freeze): ``host_cases_tb`` (cases 1 and 5, Verilator and Icarus, seeds
@@ -239,3 +242,12 @@ since the freeze): ``host_cases_tb`` (cases 1 and 5, Verilator and Icarus, seeds
 ``residual_cases.py``, which held bins 2 and 4 within 0.12 dB at three loop
 gains and offsets of +179.5, 180 and -179.5 degrees within 0.16 dB. No design
 change was needed and the entries above stand.
+
+The tests of the sixth case ran on the design at commit 4bdeffb: the averager
+unit bench and ``restart_cases.py``, which both passed. ``restart_cases.py``
+had counted only settled samples into a frame pair, so a model whose averager
+also took the unsettled samples of the reacquisition still passed. It now
+counts every sample from the pair's first one, and fails on that model with
+one spliced pair after each event. The averager unit bench fails on RTL whose
+averager ignores ``phase_settled`` (an unexpected frame pair). Both are now
+part of the unit tests.

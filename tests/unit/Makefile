@@ -14,8 +14,12 @@ control:
 reference:
 	$(MAKE) -C reference
 
-decider lanes spectral_avg timing:
+decider lanes timing:
 	./$@/run.sh verilator
+
+spectral_avg:
+	./spectral_avg/run.sh verilator
+	python3 spectral_avg/restart_cases.py
 
 streams:
 	../integration/run.sh tests/cases/workload 6000

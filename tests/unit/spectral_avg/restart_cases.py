@@ -76,8 +76,9 @@ class Path:
         if settled and index % averager.FRAME_PAIR == 0:
             self.pair_epochs = set()
             self.pair_start = self.since_event - 1
-        if settled:
-            self.pair_epochs.add(self.epoch)
+        # every sample after the pair's first one counts, settled or not, so
+        # that a pair completed by samples of the reacquisition is spliced
+        self.pair_epochs.add(self.epoch)
         if len(sample) > 2:
             frame = self.averager.push(index, signed, settled)
         else:
