@@ -34,6 +34,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 9      ded506e  4     ECO, timing      -0.77     -3.95      -0.15      n/a       0/n/a  n/a
 10     ea3d65e  4     GDS, sign-off    -0.35     -1.13      -0.20      0         0/0    52.6%
 11     a96c2ee  4     GDS, sign-off    -0.09     -0.52      0.015      n/a       0/0    52.7%
+12     840d86b  4     ECO, timing      +0.06     0.00       0.008      n/a       0/n/a  n/a
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -51,7 +52,9 @@ clean clone with the rewritten ECO stage; its DRC column counts the router's
 markers and the density deck's, not the sign-off DRC's fill spacing markers
 (see its record). Run 11 is a second round of the ECO stage on run 10's
 routed database, followed by the GDS, the whole sign-off run and the own
-checks; its stages before the ECO are run 10's.
+checks; its stages before the ECO are run 10's. Run 12 is a third ECO round
+on run 11's database, read by part of the sign-off run before the machine
+was shut down.
 
 2 Records
 =========
@@ -67,3 +70,4 @@ checks; its stages before the ECO are run 10's.
 .. include:: run_09.rst
 .. include:: run_10.rst
 .. include:: run_11.rst
+.. include:: run_12.rst
