@@ -19,7 +19,8 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set max_fanout 8
 set leaf_master [$db findMaster sg13g2_buf_8]
-set leaf_trees  {clknet_*core_clk clknet_*datapath_clk}
+# Global, as the flow sources this file inside a procedure after the tree
+set ::leaf_trees {clknet_*core_clk clknet_*datapath_clk}
 # A later run of this script (the ECO) names its buffers apart
 if {![info exists leaf_prefix]} {
   set leaf_prefix clock
