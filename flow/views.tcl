@@ -7,7 +7,9 @@
 set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
 set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner_pattern [dict get {slow *_slow_1p08V_*125C.lib fast *_fast_1p32V_m*.lib} $corner]
+# The pad cells' files carry the pad supply in their names as well
+# (_slow_1p08V_3p0V_125C, _fast_1p32V_3p6V_m40C), hence the second wildcard.
+set corner_pattern [dict get {slow *_slow_1p08V_*125C.lib fast *_fast_1p32V_*m*C.lib} $corner]
 
 read_db $::env(DESIGN_DB)
 foreach library [glob $library_dir/*/lib/$corner_pattern] {
@@ -24,3 +26,14 @@ if {$corner eq "slow"} {
 }
 
 write_timing_model -library_name marchena_pna_$corner $views/marchena_pna_$corner.lib
+
+# Every chip port passes a pad cell, so a model without timing arcs means
+# that a library of the corner was not read.
+set model [open $views/marchena_pna_$corner.lib]
+set arcs [regexp -all {\mtiming\s*\(} [read $model]]
+close $model
+puts "views: marchena_pna_$corner.lib has $arcs timing arcs"
+if {$arcs == 0} {
+  puts "views: ERROR the $corner model has no timing arcs"
+  exit 1
+}
