@@ -35,6 +35,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 10     ea3d65e  4     GDS, sign-off    -0.35     -1.13      -0.20      0         0/0    52.6%
 11     a96c2ee  4     GDS, sign-off    -0.09     -0.52      0.015      n/a       0/0    52.7%
 12     840d86b  4     ECO, timing      +0.06     0.00       0.008      n/a       0/n/a  n/a
+13     095f27c  4     GDS, sign-off    +0.11     0.00       0.010      0         0/0    52.7%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -54,7 +55,9 @@ markers and the density deck's, not the sign-off DRC's fill spacing markers
 routed database, followed by the GDS, the whole sign-off run and the own
 checks; its stages before the ECO are run 10's. Run 12 is a third ECO round
 on run 11's database, read by part of the sign-off run before the machine
-was shut down.
+was shut down. Run 13 is ``make signoff`` from a clean clone with three ECO
+rounds (synthesis to placement at 4bdeffb, the rest at 095f27c; its record
+says why).
 
 2 Records
 =========
@@ -71,3 +74,4 @@ was shut down.
 .. include:: run_10.rst
 .. include:: run_11.rst
 .. include:: run_12.rst
+.. include:: run_13.rst

@@ -9,26 +9,27 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 11](doc/images/routed.png)
+![Routed layout, run 13](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 11, scaled down
+The picture is the flow's final routing view of run 13, scaled down
 (`make picture`): the FFT SRAMs in the north-east, the window SRAM beside
 them, the delay SRAM in the centre and the two bin SRAMs on the south edge,
 with the lane pads on the west side and the host pads on the east.
 
 ## Status
 
-The design is **not signed off**. Run 10 is `make signoff` from a clean clone
-(synthesis to routing at commit 466d68b, the ECO stage onward at commit
-ea3d65e; `runs/run_10.rst` says why). Run 11 takes run 10's routed database
-through a second ECO round at commit a96c2ee, the finish, the GDS, the whole
-sign-off run (DRC and LVS included, with `--record`) and the own checks
-(`runs/run_11.rst`). A clean `make signoff` now runs both ECO rounds itself
-and has not been run yet. The RTL is frozen, with the outline of the
-specification, section 6.2. The figures below come from run 11 unless the row
-says otherwise; `runs/runs.rst` holds the runs table and the record of each
-run, `runs/signoff.csv` the figures that the sign-off command recorded from
-run 11 (written by `signoff run --record`, not by hand), and
+The design is **not signed off**. Run 13 is `make signoff` from a clean
+clone with three ECO rounds (synthesis to placement at commit 4bdeffb, the
+clock tree stage onward at commit 095f27c, which mends a fault that stopped
+the first start; `runs/run_13.rst` says why), followed by a second whole
+sign-off run on the same build with `--record`. The sign-off command passed
+26 checks and left two open (`SIGNOFF OPEN`): routing, a fault of the
+command, and the `cs_n` crossing bound. The own checks miss the core tree's
+skew at the slow corner by 0.02 ns. The RTL is frozen, with the outline of
+the specification, section 6.2. The figures below come from run 13 unless
+the row says otherwise; `runs/runs.rst` holds the runs table and the record
+of each run, `runs/signoff.csv` the figures that the sign-off command
+recorded from run 13 (written by `signoff run --record`, not by hand), and
 `signoff/pending` lists every miss with its figure.
 
 | Target | Specification | Measured | Source |
@@ -39,52 +40,51 @@ run 11 (written by `signoff run --record`, not by hand), and
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `signoff`, mutants |
-| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 11 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 11 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 11 |
-| Utilization (cells and SRAMs over core) | 53% | 52.7% | `scripts/utilization.tcl`, run 11 |
-| Die aspect | within 1:1.2 | 1.10 (3,040 x 2,770 um) | run 11 |
-| Setup, func, slow corner | no negative slack | -0.088 ns (11 endpoints, 0.52 ns in all) | `signoff`, slack, run 11 |
-| Hold, func and shift, all corners | no negative slack | +0.015 ns (fast) | `signoff`, slack, run 11 |
-| miso in shift, slow corner | no negative slack | +0.18 ns | `signoff`, slack, run 11 |
-| Clock pins, port registers | the kit's limits | passes | `signoff`, clocks, run 11 |
-| Slew, load, fanout | the Liberty limits | 3 SRAM outputs at 65.7 to 70.7 fF against 64 fF | `signoff`, electrical, run 11 |
-| clk skew and insertion, slow / fast | 0.6 ns, 3.5 ns | 0.70 ns, 3.20 ns / 0.44 ns | `scripts/clock_tree.tcl`, run 11 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 11 |
-| Lane data-to-clock mismatch | 0.8 ns | passes at both corners | `scripts/lane_table.tcl`, run 11 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 11 |
-| LVS | clean | passes | `signoff`, lvs, run 11 |
-| Static IR drop per rail | 3% | 1.24% (VDD), 1.03% (VSS) | `signoff`, ir, run 11 |
-| Power on the workload | none stated | 114.1 mW | `signoff`, power, run 11 |
-| Antennas | the kit's rules | passes | `signoff`, antenna, run 11 |
-| Antennas, strict deck | 220 may stand | 0 markers | `make antenna-strict`, run 11 |
-| Density after fill | the kit's density rules | 0 markers | `make gds`, run 11 |
-| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 11 |
-| Four chains, about equal | 4 | 2,075 each | `make own-checks`, run 11 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains | `tests/scan/run.sh`, run 11 |
+| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 13 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 13 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 13 |
+| Utilization (cells and SRAMs over core) | 53% | 52.71% | `scripts/utilization.tcl`, run 13 |
+| Die aspect | within 1:1.2 | 1.10 (3,040 x 2,770 um) | run 13 |
+| Setup, func, slow corner | no negative slack | +0.113 ns | `signoff`, slack, run 13 |
+| Hold, func and shift, all corners | no negative slack | +0.010 ns (fast) | `signoff`, slack, run 13 |
+| miso in shift, slow corner | no negative slack | +0.14 ns | `signoff`, slack, run 13 |
+| Clock pins, port registers | the kit's limits | passes | `signoff`, clocks, run 13 |
+| Slew, load, fanout | the Liberty limits | passes | `signoff`, electrical, run 13 |
+| clk skew and insertion, slow / fast | 0.6 ns, 3.5 ns | 0.620 ns, 3.16 ns / 0.395 ns | `scripts/clock_tree.tcl`, run 13 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 13 |
+| Lane data-to-clock mismatch | 0.8 ns | passes at both corners | `scripts/lane_table.tcl`, run 13 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 13 |
+| LVS | clean | passes | `signoff`, lvs, run 13 |
+| Static IR drop per rail | 3% | 1.22% (VDD), 1.01% (VSS) | `signoff`, ir, run 13 |
+| Power on the workload | none stated | 114.1 mW | `signoff`, power, run 13 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 13 |
+| Antennas, strict deck | 220 may stand | one gate at 202.2 (12 markers) | `make antenna-strict`, run 13 |
+| Density after fill | the kit's density rules | 0 markers | `make gds`, run 13 |
+| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 13 |
+| Four chains, about equal | 4 | 2,075 each | `make own-checks`, run 13 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains | `tests/scan/run.sh`, run 13 |
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
 - Nets that join logic on both sides of the FFT SRAM block route around it,
   far longer than placement estimates. The ECO buffers their drivers
-  (`flow/eco_drive.tcl`) and runs twice on extracted parasitics; after the
-  second round the ECO read +0.06 ns of setup and sign-off -0.09 ns
-  (twiddle lookup into the butterfly). A placement that keeps the FFT
-  datapath in the channel between the SRAM rows is not tried yet.
-- The core tree's skew at the slow corner is 0.70 ns against 0.6 ns: the
-  `fft_write_data` registers' leaf buffers hang at the end of a 0.5 pF tree
-  net that runs around the FFT SRAM block (3.20 ns), and the earliest sink is
-  `u_bin_ram0`'s clock pin (2.50 ns).
-- Three SRAM output nets run 250 to 280 um to their capture registers and
-  load the pins past 64 fF. The ECO now buffers such pins
-  (`drive_sram_outputs`, commit 840d86b), which no sign-off run has read yet.
+  (`flow/eco_drive.tcl`) and runs three rounds on extracted parasitics;
+  run 13's first round started from -4.70 ns of setup. A placement that
+  keeps the FFT datapath in the channel between the SRAM rows is not tried.
+- The core tree's skew at the slow corner is 0.620 ns against 0.6 ns: 75 of
+  7,778 sinks, FFT datapath and `fft_write_data` registers beside the FFT
+  SRAM block, arrive after 3.2 ns before the ECO, and the earliest sink is
+  `u_bin_ram0`'s clock pin (2.542 ns after the ECO).
+- The strict antenna deck finds one gate inside `u_fft_ram3` at a
+  cumulative ratio of 202.2 against 200, no diode, within the 220 that may
+  stand (run 13).
 - The placer put the SPI unit left of the core's middle, not at the east pads
   as the plan says, so `sclk` and `miso` cross about 1.9 mm of the core.
 - The `cs_n` path into its `clk` synchronizer has a bound only from a
   `clk`-referenced arrival; the crossing check asks for one from `sclk`,
   whose 30 ns host timing the one-period bound cannot hold. CI's early
   sign-off lists it under an `early/` pending row.
-- `miso` meets the shift mode's 10 ns output budget by 0.18 ns only because
+- `miso` meets the shift mode's 10 ns output budget by 0.14 ns only because
   the ECO moves the `sclk` test clock up the core tree; the pad alone takes
   about 5 ns into the tester's 10 pF.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
@@ -103,12 +103,18 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   capture is armed in the cycle of a pair, need two host requests at once, or
   hold `phase_cordic`'s start flag at 1. No chip-level run sets a carrier
   phase offset, so the 180 degree case is covered at unit level only.
-- The hand-off views (`make views`) have not been run.
-- Run 11's database is run 10's with a second ECO round by a newer script
-  than run 10's first; a clean `make signoff` of this commit runs both rounds
-  with the new script and has not been run.
-- CI takes about 40 minutes, 21 of them in the flow to placement (local run
-  of commit ea3d65e: 7 of 7 steps passed).
+- The hand-off views (`make views`) of run 11 had a fast-corner Liberty
+  model without a single timing arc: the file pattern of the fast corner
+  missed the pad cells' files, whose names carry the pad supply too. The
+  pattern is mended and `flow/views.tcl` now fails on a model without arcs;
+  on run 13 at commit da2776b each corner's model has 95 arcs.
+- CI stops after placement, so a fault in the flow after placement shows
+  only in a full run: from commit 694a8ae the clock tree stage stopped on a
+  variable that `flow/clock_leaves.tcl` set inside the flow's procedure
+  (run 13's first start; mended in commit 095f27c).
+- CI took 26 minutes, 13 of them in the flow to placement (local run of
+  commit 4bdeffb from a clean clone with an empty home folder, on 7 cores:
+  7 of 7 steps passed).
 
 ## Layout of the repository
 
@@ -138,8 +144,8 @@ and pad cells, which lies on TopMetal2 by the kit's design, as wires above
 the top signal layer (34 pad nets). That item stays open in
 `signoff/pending` as a fault of the command, and `scripts/route_layers.py`,
 run by `make own-checks`, stands in for it: no routed signal wire or via lies
-above Metal5 (0 of 99,259 nets in run 11). The check was tried again in run
-11 with signoff 1.6d and still counts the pad metal.
+above Metal5 (0 of 99,254 nets in run 13). The check was tried again in run
+13 with signoff 1.6d and still counts the pad metal.
 
 ## Use
 
@@ -156,6 +162,6 @@ above Metal5 (0 of 99,259 nets in run 11). The check was tried again in run
 | `make signoff` | the flow to GDS with the ECO, seal ring and fill, then `signoff run` in full and the own checks |
 | `make own-checks` | clock trees, lane table, utilization, current density, scan shift, four-state check, routed layers |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
-| `.ci/run` | all of the above, as CI runs it |
+| `.ci/run` | CI: bench, unit, xcheck, place, early, check-floorplan and scan, in that order |
 
 Build products go to `build/`, which may be a link to a cache folder.
