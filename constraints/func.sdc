@@ -93,14 +93,17 @@ set_multicycle_path -setup 2 -from [get_ports cs_n] -fall_to [get_clocks sclk]
 set_multicycle_path -hold 1  -from [get_ports cs_n] -fall_to [get_clocks sclk]
 
 # cs_n also enters a clk synchronizer that enables the decoder again after a
-# core reset. That path is asynchronous, so it is bounded from a clk-referenced
-# copy of the port's arrival, like rst_n, and the sclk-referenced arrival,
-# which counts 30 ns of host timing, does not apply to it.
+# core reset. That path is asynchronous and is bounded twice. The clk-referenced
+# copy of the port's arrival, like rst_n, gets one core period. The
+# sclk-referenced arrival already counts 30 ns of host timing, so its bound is
+# those 30 ns plus one core period, the same 8.695 ns inside the chip.
+set cs_n_host_delay 30.0
 set_input_delay -clock clk -add_delay -min 0.0 [get_ports cs_n]
 set_input_delay -clock clk -add_delay -max 2.0 [get_ports cs_n]
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports cs_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_ports cs_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [expr {$cs_n_host_delay + $clk_period}] \
+  -from [get_clocks sclk] -through [get_ports cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports cs_n] -to [get_clocks clk]
-set_false_path -from [get_clocks sclk] -through [get_ports cs_n] -to [get_clocks clk]
 
 # miso leaves on the falling edge and is sampled on the next rise.
 set_output_delay -clock sclk -min 0.0 [get_ports miso]
