@@ -84,7 +84,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=qam64 +seed=11",
+      "+test=carrier_180 +seed=11",
       "+test=ppm_plus +seed=12",
       "+test=ppm_minus +seed=13",
       "+test=alternating +seed=14",

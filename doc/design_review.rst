@@ -189,15 +189,18 @@ it then stood, and fixed where it failed. The table uses the same columns.
        from sample to sample in 30 bits and saturated at the output.
      - ``residual_cases.py`` holds offsets of 179.5 and 180 degrees under a
        wrapping carrier offset within 0.5 dB of zero offset (0.16 dB
-       measured). No chip-level run sets a carrier phase offset.
+       measured). The bench run ``carrier_180`` turns the carrier of the
+       ``qam64`` case by 179.5 degrees on top of its -2 kHz offset, and its
+       two frame pairs match the model bit for bit.
    * - 17
      - A lane flush or symbol-path reset in the middle of a frame pair lets a
        pair built from two streams, or from samples taken during
        reacquisition, reach the sums and the peak hold.
      - serious
-     - Phase samples are not settled until 2,048 samples after the first
-       recovered sample of the new stream, and the averager ignores them, so
-       an interrupted pair is discarded.
+     - Phase samples are not settled until a wait after the first recovered
+       sample of the new stream, and the averager ignores them, so an
+       interrupted pair is discarded. The wait was 2,048 samples and is
+       12,288 since entry 18.
      - ``restart_cases.py`` and the averager unit bench, and the bench run
        ``resets`` (frame-pair count across a flush and a ``SYMBOL`` reset).
        The flush half failed before the change. The ``SYMBOL`` half passed on
@@ -251,3 +254,42 @@ counts every sample from the pair's first one, and fails on that model with
 one spliced pair after each event. The averager unit bench fails on RTL whose
 averager ignores ``phase_settled`` (an unexpected frame pair). Both are now
 part of the unit tests.
+
+4 Settling wait
+===============
+
+The case below was found in the model's reacquisition figures after the
+third reading. It changes the settling wait of ``phase_cordic``, its model
+and the test cases. The table uses the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 18
+     - The carrier loop keeps its acquisition target for 4,096 symbols
+       (8,192 phase samples) after a symbol-path reset, but phase samples
+       were settled after 2,048. In the model the first settled frame pair
+       read 3.4 dB (QPSK) to 7.4 dB (16QAM) above the later floor in bins 16
+       to 511, and the peak hold keeps it until the bank is replaced.
+     - serious
+     - The wait is 12,288 phase samples (6,144 symbols). It covers the
+       acquisition, the 1,024 symbols in which the decision error settles
+       after it, and one frame pair of margin. The first settled pair then
+       lies 0.3 to 1.3 dB above the floor in bins 16 to 511, as the mean of
+       the model runs in section 4.4.5 (Reacquisition).
+     - ``reacquire_cases.py`` in the reference unit tests holds the first
+       settled frame pair of each modulation at the reset gains within 1 dB
+       of the later floor in bins 16 to 511 (QPSK +0.9, 16QAM -0.1, 64QAM
+       +0.5 dB). The chip testbench run ``reacquire`` (``make reacquire``)
+       does the same for 64QAM in bins 16 to 143, against later pairs at the
+       same place in its repeating stimulus. It fails at +3.85 dB (+12.15 dB
+       with the former wait), because the 64QAM floor at the reset gains is
+       still falling there, as in section 4.4.5 (Reacquisition). The run
+       stays an open item outside the sign-off bench, where a failing run
+       would leave coverage and mutants unmeasured.

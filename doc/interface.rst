@@ -328,12 +328,12 @@ frame pair being collected, but a transform already started finishes and is
 added.
 
 Phase sample indices count settled samples only. After ``rst_n``, a
-``SYMBOL`` or ``LANE`` reset, or a lane flush, the first 2,048 phase samples of
-the new stream (1,024 symbols, 82 us at 12.5 MBd) are not settled while the
-loops acquire again, and the averager ignores them. The first settled sample
-has index 0, so a frame pair that an event interrupts is discarded and never
-reaches the sums, the peak hold or the frame-pair count. ``PHASE_COUNT``
-counts every phase sample, settled or not.
+``SYMBOL`` or ``LANE`` reset, or a lane flush, the first 12,288 phase samples
+of the new stream (6,144 symbols, 492 us at 12.5 MBd) are not settled while
+the loops acquire and settle again, and the averager ignores them. The first
+settled sample has index 0, so a frame pair that an event interrupts is
+discarded and never reaches the sums, the peak hold or the frame-pair count.
+``PHASE_COUNT`` counts every phase sample, settled or not.
 
 A frame pair is transformed and added within 8,000 core cycles, while the next
 one is collected. If both banks of the transform memory are busy when a phase

@@ -19,6 +19,7 @@ import re
 import sys
 
 import stimulus
+from reference import REACQUIRE
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -27,9 +28,10 @@ GENERATOR = "model/make_cases.py"
 FRAME_PAIR_SYMBOLS = 1024
 LATENCY_SYMBOLS = 160
 
-# Phase samples are settled from the 2,048th after reset, so every case
-# starts with one frame pair's worth of symbols that the averager skips.
-REACQUIRE_SYMBOLS = 1024
+# The first REACQUIRE phase samples after reset are not settled, so every
+# case starts with the symbols that carry them, two samples a symbol, and
+# the averager skips those.
+REACQUIRE_SYMBOLS = REACQUIRE // 2
 SUM_BITS = 48
 
 # The lanes stop a few words short of the case length when the digitizer

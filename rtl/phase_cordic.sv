@@ -61,26 +61,30 @@ module phase_cordic (
 
   // Counting starts at the anchor, the first recovered sample after a
   // symbol-path or lane-pair reset, and runs in frames of 1,024 reference
-  // samples. Samples are settled from the 2,048th on. The anchor is the
-  // index of a recovered sample and not a count of reference samples, so the
-  // samples of the old stream that leave after a lane-pair reset never move it.
+  // samples. The first 12,288 counted samples are not settled, because they
+  // cover the carrier loop's 4,096 acquisition symbols and its settling after
+  // them. The anchor is the index of a recovered sample and not a count of
+  // reference samples, so the samples of the old stream that leave after a
+  // lane-pair reset never move it.
+  localparam logic [13:0] SETTLE_COUNT = 14'd12288;
+
   logic        armed;
   logic        started;
   logic        settled;
   logic [15:0] anchor;
-  logic [10:0] count;
+  logic [13:0] count;
   logic        begin_now;
   logic        counting;
-  logic [10:0] count_now;
+  logic [13:0] count_now;
   logic        frame_first;
   logic        settle_now;
   logic        sample_settled;
 
   assign begin_now      = armed && !started && (ref_index == anchor);
   assign counting       = !lane_reset && (started || begin_now);
-  assign count_now      = begin_now ? 11'd0 : count;
+  assign count_now      = begin_now ? 14'd0 : count;
   assign frame_first    = counting && (count_now[9:0] == 10'd0);
-  assign settle_now     = counting && !begin_now && (count == 11'd0);
+  assign settle_now     = counting && !begin_now && (count == SETTLE_COUNT);
   assign sample_settled = !lane_reset && (settled || settle_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +107,7 @@ module phase_cordic (
         started <= started || begin_now;
         settled <= sample_settled;
         if (counting) begin
-          count <= count_now + 11'd1;
+          count <= count_now + 14'd1;
         end
       end
     end

@@ -54,7 +54,7 @@ module marchena_pna_tb;
   localparam logic [31:0] STICKY_FLAGS = 32'h0000_1F00;
 
   // bench sizes
-  localparam int          MAX_SAMPLES      = 16384;
+  localparam int          MAX_SAMPLES      = 65536;
   localparam int          MAX_FRAMES       = 8;
   localparam int          BINS             = 512;
   localparam int          BANK_WORDS       = 2 * BINS;
@@ -62,6 +62,12 @@ module marchena_pna_tb;
   localparam int          COUNT_ROWS       = 9;
   localparam longint      STREAM_ENDLESS   = 64'h7FFF_FFFF_FFFF;
   localparam logic [47:0] SUM_MAX          = '1;
+
+  // Phase samples settle 12,288 samples (six frame pairs) after a reset of
+  // the symbol path. Waits for the averager allow 100 us a frame pair, which
+  // takes 82 us at 12.5 MBd.
+  localparam int          SETTLE_PAIRS     = 6;
+  localparam real         PAIR_ALLOW_NS    = 100000.0;
 
   // reset lengths: the chip reset's minimum, and the soft-reset length
   localparam real RST_N_MIN_NS = 20.0;
@@ -733,7 +739,7 @@ module marchena_pna_tb;
   task automatic wait_first_swap();
     real timeout_ns;
     stage = "first swap";
-    timeout_ns = real'(settings[5] + 2) * 100000.0;
+    timeout_ns = real'(int'(settings[5]) + SETTLE_PAIRS + 1) * PAIR_ALLOW_NS;
     wait_register(AVG_STATUS, 32'h3, 32'h0, timeout_ns, "first bank swap");
     read_host_state();
     if (host_pairs !== settings[5]) begin
@@ -959,6 +965,150 @@ module marchena_pna_tb;
     end
     release_and_swap();
     stage = "end";
+    check_no_loss("at the end");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Reacquisition run
+  // ==========================================================================
+
+  // A full read of the bins takes 1.31 ms, about 16 frame pairs, so the run
+  // reads bins 16 to 143 alone, above the transmitter's phase noise and spur.
+  // The floor is taken from pairs that start 16,384 phase samples (8,192
+  // symbols) or more after the reset, twice the acquisition time.
+  localparam int  REACQUIRE_RESET_AT = 3000;
+  localparam int  LEVEL_FIRST_BIN    = 16;
+  localparam int  LEVEL_BINS         = 128;
+  localparam int  FLOOR_START        = 16384;
+  localparam int  FLOOR_PAIRS        = 3;
+  localparam real REACQUIRE_LIMIT_DB = 1.0;
+
+  // The case repeats every 16,384 lane samples, which is 8,192 phase samples
+  // or four frame pairs, with its phase noise and white noise frozen. Pairs at
+  // different places in that period read 2 to 6 dB apart, so the floor takes
+  // only pairs a whole number of periods after the first settled pair, each
+  // alone in its bank.
+  localparam int  CASE_PERIOD_PHASE  = 8192;
+
+  // A 64QAM loop left on a false lock puts this case's floor near 30 dB,
+  // against about 20 dB when it locks, and would hide the reacquisition.
+  localparam real LOCKED_FLOOR_DB = 25.0;
+
+  // power per frame pair, averaged over bins 16 to 143 of the host bank
+  task automatic add_bank_level(inout real power, inout int pairs);
+    read_host_state();
+    spi_read_words(BINS_BASE + 16'(2 * LEVEL_FIRST_BIN), 2 * LEVEL_BINS);
+    for (int bin = 0; bin < LEVEL_BINS; bin++) begin
+      power += real'({spi_buffer[2 * bin + 1][15:0], spi_buffer[2 * bin]}) / real'(LEVEL_BINS);
+    end
+    pairs += int'(host_pairs[15:0]);
+  endtask
+
+  function automatic string signed_db(input real value);
+    return $sformatf("%s%0.2f dB", (value < 0.0) ? "-" : "+", (value < 0.0) ? -value : value);
+  endfunction
+
+  // The host bank is held until the averaging bank has added the pairs before
+  // pair wanted - 1, and then released twice, so that the swaps after pairs
+  // wanted - 1 and wanted leave pair wanted alone in the host bank. The task
+  // returns once the host bank reaches pair wanted, alone or not. A bank read
+  // takes about four frame pairs, so the pair one period after a read one is
+  // missed and the floor takes every second period.
+  task automatic isolate_pair(input int wanted);
+    logic [31:0] done;
+    int          next;
+    logic        bank;
+    forever begin
+      next = int'(host_first[15:0]) / FRAME_PAIR_PHASE + int'(host_pairs[15:0]);
+      if (next > wanted) begin
+        return;
+      end
+      done = 32'd0;
+      while (next + int'(done[15:0]) + 1 < wanted) begin
+        reg_read(AVG_FRAME_PAIRS_DONE, done);
+      end
+      bank = host_status[0];
+      reg_write(AVG_RELEASE, 32'h1);
+      wait_register(AVG_STATUS, 32'h1, {31'd0, ~bank}, 2.0 * PAIR_ALLOW_NS, "swap after a release");
+      read_host_state();
+    end
+  endtask
+
+  // A symbol-path reset in 64QAM traffic at the gains of reset. The first
+  // settled frame pair must lie within 1 dB of the later floor.
+  task automatic test_reacquire();
+    logic [31:0] value;
+    real         first_power;
+    int          first_pairs;
+    int          first_start;
+    real         floor_power;
+    int          floor_pairs;
+    int          target;
+    real         first_db;
+    real         floor_db;
+    load_case(1'b0);
+    start_chip();
+    if (settings[1] !== {20'd0, TIMING_GAIN_RESET} || settings[2] !== {20'd0, CARRIER_GAIN_RESET} ||
+        settings[3] !== {28'd0, EQ_STEP_RESET} || settings[4] !== {16'd0, REF_THRESHOLD_RESET}) begin
+      error($sformatf("case %s is not at the loop settings of reset", case_name));
+    end
+    start_case_traffic();
+
+    // the case's 64QAM loop locks from a reset near this point
+    stage = "symbol reset";
+    while (stream_position() < longint'(REACQUIRE_RESET_AT)) begin
+      #100.0;
+    end
+    reg_write(SOFT_RESET, 32'h2);
+    reg_write(PHASE_COUNT, 32'h0);
+    reg_read(SYMBOL_START, value);
+    $display("%0.0f ns  symbol-path reset, SYMBOL_START %0d", $realtime, value);
+
+    // First settled frame pair, alone in the host bank. PHASE_COUNT has run
+    // past the pair's end by the transform time when it is read, so a second
+    // frame pair is taken off to find its start.
+    stage = "first settled pair";
+    wait_register(AVG_STATUS, 32'h3, 32'h0, 2.0e6, "first swap after the symbol reset");
+    reg_read(PHASE_COUNT, value);
+    first_start = int'(value) - 2 * FRAME_PAIR_PHASE;
+    first_power = 0.0;
+    first_pairs = 0;
+    add_bank_level(first_power, first_pairs);
+    if (host_first !== 32'd0 || host_pairs !== 32'd1) begin
+      error($sformatf("first bank after the reset holds %0d frame pairs from index %0d, expected 1 from 0", host_pairs,
+                      host_first));
+    end
+    $display("%0.0f ns  first settled frame pair from about phase sample %0d after the reset", $realtime, first_start);
+
+    // floor from pairs at the first pair's place in the case period
+    stage = "floor";
+    floor_power = 0.0;
+    floor_pairs = 0;
+    target = 0;
+    while (floor_pairs < FLOOR_PAIRS) begin
+      target += CASE_PERIOD_PHASE;
+      if (first_start + target >= FLOOR_START) begin
+        isolate_pair(target / FRAME_PAIR_PHASE);
+        if (host_first[15:0] == 16'(target) && host_pairs == 32'd1) begin
+          add_bank_level(floor_power, floor_pairs);
+          $display("%0.0f ns  floor frame pair from index %0d", $realtime, target);
+        end
+      end
+    end
+
+    stage = "levels";
+    first_db = 10.0 * $log10(first_power / real'(first_pairs));
+    floor_db = 10.0 * $log10(floor_power / real'(floor_pairs));
+    $display("%0.0f ns  first settled frame pair %0.2f dB, floor %0.2f dB over %0d frame pairs, %s", $realtime,
+             first_db, floor_db, floor_pairs, signed_db(first_db - floor_db));
+    if (floor_db > LOCKED_FLOOR_DB) begin
+      error($sformatf("floor %0.2f dB, above %0.1f dB: the carrier loop did not lock", floor_db, LOCKED_FLOOR_DB));
+    end
+    if (first_db - floor_db > REACQUIRE_LIMIT_DB || floor_db - first_db > REACQUIRE_LIMIT_DB) begin
+      error($sformatf("first settled frame pair lies %s from the floor, more than %0.1f dB",
+                      signed_db(first_db - floor_db), REACQUIRE_LIMIT_DB));
+    end
     check_no_loss("at the end");
     finish_run();
   endtask
@@ -1271,7 +1421,7 @@ module marchena_pna_tb;
     realtime     last_read;
     logic [31:0] count_early;
     logic [31:0] count_late;
-    wait_register(AVG_STATUS, 32'h8, 32'h8, 200000.0, "averager busy");
+    wait_register(AVG_STATUS, 32'h8, 32'h8, real'(SETTLE_PAIRS + 1) * PAIR_ALLOW_NS, "averager busy");
     #(random_ns(real'(FRAME_PAIR_PHASE) * 40.0));
     reg_write(SOFT_RESET, lane_flush ? 32'h1 : 32'h2);
     event_time = $realtime;
@@ -1308,7 +1458,7 @@ module marchena_pna_tb;
     wait_aligned("lanes aligned");
     check_pairing("after training");
     symbols_flowing("before the resets");
-    wait_register(AVG_STATUS, 32'h8, 32'h8, 200000.0, "averager busy");
+    wait_register(AVG_STATUS, 32'h8, 32'h8, real'(SETTLE_PAIRS + 1) * PAIR_ALLOW_NS, "averager busy");
 
     stage = "lane reset";
     lane_reset_and_retrain("after the lane reset");
@@ -1323,9 +1473,10 @@ module marchena_pna_tb;
     check_no_loss("after the symbol reset");
 
     stage = "averager reset";
-    wait_register(AVG_STATUS, 32'h8, 32'h8, 200000.0, "averager busy");
+    wait_register(AVG_STATUS, 32'h8, 32'h8, real'(SETTLE_PAIRS + 1) * PAIR_ALLOW_NS, "averager busy");
     avg_reset_and_check("after the averager reset");
-    wait_register(AVG_STATUS, 32'h3, 32'h0, 300000.0, "swap after the averager reset");
+    wait_register(AVG_STATUS, 32'h3, 32'h0, real'(SETTLE_PAIRS + 3) * PAIR_ALLOW_NS,
+                  "swap after the averager reset");
     check_settings_kept("after the averager reset");
     check_pairing("after the averager reset");
     check_no_loss("after the averager reset");
@@ -1834,13 +1985,17 @@ module marchena_pna_tb;
         watchdog_ns = 6.0e6;
         test_spectrum(1'b1);
       end
-      "qam64", "ppm_plus", "ppm_minus", "alternating": begin
+      "qam64", "ppm_plus", "ppm_minus", "alternating", "carrier_180": begin
         watchdog_ns = 6.0e6;
         test_spectrum(1'b0);
       end
       "slow_read": begin
         watchdog_ns = 8.0e6;
         test_slow_read();
+      end
+      "reacquire": begin
+        watchdog_ns = 12.0e6;
+        test_reacquire();
       end
       "lane_phase": test_lane_phase();
       "resets": test_resets();

@@ -191,27 +191,62 @@ as settled or not with ``phase_settled``. The rules are given below.
   is 0 again.
 * Counting starts at the reference sample whose index equals the anchor. Frames
   begin at that sample and every 1,024 samples after it.
-* The 2,048th counted sample and every later one is settled. Every sample
-  before it, and every sample while ``lane_reset`` is 1, is not.
+* The first 12,288 counted samples are not settled, and every later one is.
+  A sample while ``lane_reset`` is 1 is never settled.
 * ``phase_index`` is 0xFFFF for a sample that is not settled and counts the
   settled samples from 0, modulo 2**16.
 
-The wait is thus 2,048 phase samples (1,024 symbols, 82 us at 12.5 MBd) from
-the first recovered sample of the new stream, and the first settled frame uses
-a frequency averaged over samples of the new stream alone. A lane-pair reset
-leaves the rest of the symbol path running, and samples of the old stream that
-still leave the pipeline after it are never counted, because counting waits
-for the anchor's index. In the model, the same first sample makes the wait
-independent of the time the lanes take to retrain. A lane-pair reset sets
-the frequency sum back to its start, and the frame ramp and unwrap continue
-until the next frame begins.
+The wait is thus 12,288 phase samples (6,144 symbols, 492 us at 12.5 MBd)
+from the first recovered sample of the new stream, the same after both
+resets. It is 12 whole frames, so the first settled sample begins a frame
+pair, and its first frame uses a frequency averaged over samples of the new
+stream alone. A lane-pair reset leaves the rest of the symbol path running,
+and samples of the old stream that still leave the pipeline after it are
+never counted, because counting waits for the anchor's index. In the model,
+the same first sample makes the wait independent of the time the lanes take
+to retrain. A lane-pair reset sets the frequency sum back to its start, and
+the frame ramp and unwrap continue until the next frame begins.
 
-In the model, the first frame pair after a symbol-path reset of a QPSK case
-at the reset gains lies 13 to 20 dB above the later floor, and the first
-settled pair lies within about 3.5 dB of it. The carrier loop keeps its
-acquisition detector for 4,096 symbols after a symbol-path reset, so 64QAM
-pairs stay about 5 dB above the floor for four pairs. A host that needs the
-settled floor for 64QAM discards those pairs.
+The wait follows the carrier loop, which uses its acquisition target for
+symbols 0 to 4,095 after a symbol-path reset (section 4.3.3). Phase sample
+``k`` is centred on decision ``k/2``, which leaves the loop as symbol
+``k/2 + floor(TAPS/4)``. The last sample centred on an acquisition decision is
+therefore 8,189 with 4 taps and 8,187 with 8 taps, inside the first 8,192.
+When the loop leaves acquisition, the equalizer gain and the carrier phase
+move to the decision-directed point. The model was run at the reset gains
+with 4 taps for 16 runs of 12,288 symbols per modulation (+20 and -100 ppm,
++1 and -1 kHz). The decision error of QPSK and 16QAM came within about 0.5 dB
+of its level at symbols 8,192 to 11,519 from 512 symbols after acquisition
+ended, and that of 64QAM from 1,024 symbols after, in the 9 runs that locked.
+The wait is the acquisition (8,192 samples) plus those 1,024 symbols (2,048
+samples) plus one frame pair (2,048 samples) of margin.
+
+The frame pairs were measured in longer runs of 40,960 symbols with 30 dB
+SNR, 1 degree rms phase noise and a 0.5 degree spur at 200 kHz: 16 runs each
+of QPSK and 16QAM at +20 ppm and 2 kHz and at -100 ppm and -3 kHz, and 32 of
+64QAM, which add +1 and -1 kHz. The table below gives the first settled frame
+pair against the floor, the mean of the eight frame pairs from sample 16,384
+on, as the mean and the worst run. The mean over all bins varies by several
+dB from one frame pair to the next with the close-in phase noise of the
+stimulus, so bins 16 to 511 are given as well.
+
+==========  ====  ===============  ===============  ===============  ===============
+Modulation  Runs  All bins         All bins         Bins 16 to 511   Bins 16 to 511
+                  wait 2,048       wait 12,288      wait 2,048       wait 12,288
+==========  ====  ===============  ===============  ===============  ===============
+QPSK        16    +1.9 / +5.2 dB   +0.3 / +3.1 dB   +3.4 / +5.8 dB   +0.5 / +1.2 dB
+16QAM       16    +12.2 / +33.8    -1.5 / +4.0      +7.4 / +13.6     +0.3 / +1.0
+64QAM       12    +20.5 / +31.8    -1.5 / +8.4      +7.1 / +8.9      +1.3 / +5.3
+==========  ====  ===============  ===============  ===============  ===============
+
+With 4 taps the 64QAM floor keeps falling slowly, because the equalizer
+converges under symbol errors. The eight frame pairs from sample 16,384 lie
+2.6 dB (1.7 to 3.9 dB) above the frame pairs from 40,960 to 79,871 on
+average, and against a floor taken that late the first settled pair reads
+3.9 dB high. In 20 of the 32 64QAM runs the carrier loop did
+not acquire the frequency within the 4,096 symbols and did not lock later, so
+no wait gives a floor there, and the table counts only the 12 runs that
+locked.
 
 4.4.6 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,10 +300,14 @@ Segment                Modulation  Threshold  Purpose
 =====================  ==========  =========  ============================================
 
 ``make -C tests/unit/reference`` runs two seeds under Verilator and Icarus.
-Every run compares about 13,190 reference and phase samples, about 4,020 of
-them settled, and passes. The testbench failed as expected on altered RTL: a
-hold delay one cycle short, one arctangent constant, one tap, a wrong ramp
-slice, an unsigned partial product and a wait one sample short.
+Every run compares about 13,190 reference and phase samples and passes. The
+testbench failed as expected on altered RTL: a hold delay one cycle short,
+one arctangent constant, one tap, a wrong ramp slice, an unsigned partial
+product and, with the former 2,048-sample wait, a wait one sample short. No
+segment reaches the 12,288-sample wait of section 4.4.5, so none of the
+samples is settled. The chip testbench checks the settled stream through its
+frame-pair indices and spectra, and fails in six runs on a wait one sample
+short (bank sums differ from the model).
 
 ``residual_cases.py`` runs two directed cases on the model. A phase tone of
 2 degrees at bins 2 and 4 passes the whole sample path within 0.12 dB of its

@@ -57,7 +57,7 @@ SEGMENTS = [
          decisions=700, pattern="random", lead=230, spacing=(8, 10),
          freq=123456, extremes=0.01, ends="drained"),
     dict(name="qam64", modulation=3, threshold=512,
-         decisions=2300, pattern="random", lead=20, spacing=(8, 16),
+         decisions=8400, pattern="random", lead=20, spacing=(8, 16),
          freq=-3000000, extremes=0.01, ends="cut"),
     dict(name="qam64_code2", modulation=2, threshold=0xFFFF,
          decisions=120, pattern="random", lead=10, spacing=(8, 8),

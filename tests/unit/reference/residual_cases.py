@@ -80,7 +80,7 @@ def slow_case(window):
             seed=21, modulation="qpsk", rate_ppm=0.0, timing_offset=0.3,
             carrier_hz=3.0e3, phase_noise_deg=0.0, spur_hz=spur_hz,
             spur_deg=amplitude_deg)
-        lane_i, lane_q = digitizer.samples(4 * (1024 * 7 + 160))
+        lane_i, lane_q = digitizer.samples(4 * (1024 * 12 + 160))
         lane_i = [stimulus.signed(word) for word in lane_i]
         lane_q = [stimulus.signed(word) for word in lane_q]
 
@@ -145,7 +145,7 @@ def offset_stream(offset_deg, freq, decisions, seed):
 def offset_case(window):
     failures = 0
     freq = 2 ** 25 // 700
-    decisions = 1024 * 9 + 8
+    decisions = 1024 * 14 + 8
     base, pairs = spectrum(offset_stream(0.0, freq, decisions, 5), window)
     for offset_deg in (179.5, 180.0, -179.5, 90.0):
         measured, _ = spectrum(offset_stream(offset_deg, freq, decisions, 5), window)

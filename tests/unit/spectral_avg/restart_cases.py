@@ -19,10 +19,9 @@ import averager  # noqa: E402
 import stimulus  # noqa: E402
 from decider import Decider  # noqa: E402
 from pna_model import EQ_TAPS  # noqa: E402
-from reference import Reference  # noqa: E402
+from reference import REACQUIRE, Reference  # noqa: E402
 from timing import TimingRecovery  # noqa: E402
 
-REACQUIRE = 2048
 SETTINGS = dict(modulation=0, timing_gain=0x0A05, carrier_gain=0x0803,
                 eq_step=6, ref_threshold=64)
 
@@ -90,7 +89,7 @@ class Path:
 
 def run_case(name, event, window, lane_i, lane_q):
     path = Path(window)
-    cut = 4 * (1024 + 750)
+    cut = 4 * (6144 + 750)
     gap = 3000
     for position in range(len(lane_i)):
         if position == cut:
@@ -119,7 +118,7 @@ def main():
     digitizer = stimulus.Digitizer(seed=31, modulation="qpsk", rate_ppm=20.0,
                                    timing_offset=0.4, carrier_hz=3.0e3,
                                    spur_hz=200.0e3, spur_deg=0.5)
-    lane_i, lane_q = digitizer.samples(4 * (1024 * 7 + 160))
+    lane_i, lane_q = digitizer.samples(4 * (1024 * 17 + 160))
     lane_i = [stimulus.signed(word) for word in lane_i]
     lane_q = [stimulus.signed(word) for word in lane_q]
     window = stimulus.half_window("hann")
