@@ -154,6 +154,35 @@ reason = "lockup latches where a scan chain passes between clock trees"
 # Mutants
 # ===========================================================================
 
+# Chip testbench for events that meet in one cycle: a capture armed in the
+# cycle of a pair, and the frame count after a lane-pair reset alone
+[[extra_bench]]
+top      = "chip_events_tb"
+files    = ["rtl/pna_pkg.sv", "tests/unit/chip/chip_events_tb.sv"]
+plusargs = ["+test=capture_race +seed=1", "+test=capture_race +seed=2", "+test=lane_settle +seed=3"]
+
+# Survivors that change no output:
+# - An inverted bit of the equalizer's sum_ii also feeds the register's own
+#   hold path, so it flips in every held cycle. sum_ii is read only in stage
+#   9, three held cycles after its load in stage 5, and sees the loaded value.
+# - Bit 0 of a carrier-loop multiplier's low partial product reaches only bit
+#   0 of its product, because the high partial product enters 8 bits up. The
+#   rotator and the error use every product shifted right by 8.
+# - A delay-line read enable without reset can only repeat a read of address
+#   0 during a symbol-path reset and in the cycle after it. Every use of the
+#   read data, 3 cycles after a reference sample, follows that sample's own
+#   read, and the write enable is reset, so no write meets the extra read.
+# - The second entry of the queue ahead of the equalizer is never filled.
+#   Mid samples issue at least 8 cycles apart and are pushed a fixed 7 cycles
+#   later, and the equalizer is ready again 8 cycles after it takes a packet,
+#   so each packet leaves in the cycle after its push. The timing unit bench
+#   holds the equalizer back in its queue_drop case.
+# Two more survivors need inputs outside the interface timing and are caught
+# by unit benches only: mid samples issued less than 8 cycles apart need
+# input bursts faster than the lanes deliver (tests/unit/timing,
+# farrow_burst_tb), and a host request during another one needs write words
+# closer than 32 sclk periods of 40 ns (tests/unit/control, request_overlap_tb).
+
 # The scan output gate passes the inserted chain only while scan_en is 1,
 # which functional runs never set.
 [[mutants.keep]]
