@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit xcheck cases early check-floorplan scan signoff own-checks views picture clean
+.PHONY: all ci bench unit xcheck reacquire cases early check-floorplan scan signoff own-checks views picture clean
 
 all: bench unit place
 
@@ -25,8 +25,11 @@ unit:
 xcheck:
 	tests/xcheck/run.sh
 
+reacquire:
+	tests/reacquire/run.sh
+
 cases:
-	cd model && python3 make_cases.py
+	cd model && python3 make_cases.py && python3 make_loop_cases.py
 
 # ---------------------------------------------------------------------------
 # Flow
@@ -65,6 +68,7 @@ own-checks:
 	tests/scan/run.sh $(FINAL_ODB) || status=1; \
 	scripts/route_layers.py $(FLOW_RESULTS)/6_final.def || status=1; \
 	tests/xcheck/run.sh || status=1; \
+	tests/reacquire/run.sh || status=1; \
 	exit $$status
 
 # Hand-off views from the routed database and the sign-off parasitics
@@ -74,7 +78,10 @@ VIEWS_DIR := build/views
 picture:
 	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 800x -strip PNG8:doc/images/routed.png
 
+# The folder is emptied first, so that a view left from an earlier build
+# cannot stand in for one that this build failed to write.
 views:
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(CHIP_GDS) $(VIEWS_DIR)/marchena_pna.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
@@ -83,6 +90,7 @@ views:
 	  DESIGN_DB=$(FINAL_ODB) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) PARASITICS=$(SIGNOFF_OUT)/parasitics \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl || exit 1; \
 	done
+	scripts/check_views.sh $(VIEWS_DIR)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
