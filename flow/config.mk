@@ -90,8 +90,9 @@ export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched by location once global placement is done.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# The FFT datapath and the SPI unit move to their planned areas, and the
+# chains are stitched by location, once global placement is done.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 export SETUP_SLACK_MARGIN = 0.05
@@ -117,12 +118,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Routing
 # ===========================================================================
 
+# Global routes show the detours round the SRAMs that placement estimates
+# miss, so slew, load, setup and hold are repaired on their parasitics
+# before detailed routing (pre_global_route.tcl limits the timing repair).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-
-# Repair at global route took 31 minutes for 30 slew and 16 fanout misses,
-# and its setup figures read about 0.6 ns pessimistic there, so repair is
-# left to the tree stage and to the ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

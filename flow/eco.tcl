@@ -2,9 +2,8 @@
 # eco.tcl   Timing and electrical repair on the routed database
 # ---------------------------------------------------------------------------
 
-# Repair at global route is skipped, so the last setup, hold, slew and load
-# misses are repaired here on extracted parasitics, in both modes, and only
-# the nets that changed are routed again.
+# The last setup, hold, slew and load misses are repaired here on extracted
+# parasitics, in both modes, and only the nets that changed are routed again.
 #
 # Hold in shift mode comes first, with the shift constraints alone: there
 # every tree runs from clk, so paths between the lane, SPI and core trees are
@@ -43,10 +42,9 @@ proc start_global_routes {} {
 remove_fillers
 start_global_routes
 
-# The sclk tree's test clock moves up the core tree before any repair reads
-# the shift timing (eco_clock.tcl)
+# Clock edits that the repairs below may need (eco_clock.tcl). The sclk
+# tree's test clock was moved up the core tree in the clock tree stage.
 source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
-retap_test_clock u_core.u_clock_reset.u_sclk_mux.u_cell 0.7
 
 # ===========================================================================
 # Shift mode: hold
@@ -99,40 +97,14 @@ set leaf_prefix eco_clock
 source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
 refresh_global_routes
 
-# The SRAMs' typical-corner Liberty allows less input slew than the slow and
-# fast views that the flow reads (run 9: B_MEN of u_delay_ram at 0.71 ns
-# against 0.48 ns at typical). Single-strength buffers that drive an SRAM
-# input are therefore made four times stronger.
-set strengthened 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    if {[[$driver_inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-      replace_cell [get_cells [$driver_inst getName]] sg13g2_buf_4
-      incr strengthened
-    }
-  }
-}
-puts "eco: $strengthened SRAM input drivers made stronger"
+# Single-strength buffers that the repairs put in front of an SRAM input are
+# made stronger, as at global route (eco_drive.tcl)
+source $::env(PROJECT_ROOT)/flow/eco_drive.tcl
+drive_sram_inputs
 refresh_global_routes
 
-# Drivers whose extracted output slew passes 1 ns at the slow corner: long
-# routes around the FFT SRAM block (run 10: 360 drivers, setup from -4.92 to
-# -0.95 ns before any other repair)
-source $::env(PROJECT_ROOT)/flow/eco_drive.tcl
-drive_long_nets 1.0
-# SRAM outputs within 10% of their 64 fF limit
+# SRAM outputs within 10% of their 64 fF limit. Long nets are repaired at
+# global route (grt_repair.tcl), where their detours first show.
 drive_sram_outputs 57.6e-15
 refresh_global_routes
 

@@ -27,7 +27,7 @@ proc retap_test_clock {mux_name gain} {
   }
   set iterm [$mux findITerm A1]
   set leaf [$iterm getNet]
-  if {![string match clknet_leaf_* [$leaf getName]]} {
+  if {![string match clknet_leaf_* [$leaf getName]] && ![string match clock_leaf_*_net [$leaf getName]]} {
     puts "eco_clock: $mux_name/A1 is on [$leaf getName], already moved up"
     return
   }

@@ -1,66 +1,6 @@
 # ---------------------------------------------------------------------------
-# eco_drive.tcl   Strong buffers on nets whose routes run far (ECO)
+# eco_drive.tcl   Stronger drive at the SRAM pins (ECO)
 # ---------------------------------------------------------------------------
-
-# Some nets join logic on both sides of the FFT SRAM block, and their routes
-# run around it, far longer than the placement's estimate. In run 10, a
-# single o21ai_1 drove 416 fF of such a route at 6.2 ns of slew (4.6 ns of
-# delay), and repair_design and repair_timing, which buffer along the
-# estimate, left it (RSZ-0075). Each driver whose extracted output slew
-# passes the threshold gets a strong buffer beside it that takes over all of
-# its loads.
-
-proc drive_long_nets {threshold} {
-  set block [ord::get_db_block]
-  set drivers {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
-      continue
-    }
-    # An input pad's signal net counts as well (run 10: test_mode at 1.43 ns
-    # against 1.2 ns), but not a clock pad's tree or a lane data pad, whose
-    # delay to the capture flip-flops is trimmed
-    if {[[$inst getMaster] isPad]
-        && ([$net getSigType] ne "SIGNAL" || [string match u_pad_rxd* [$inst getName]])} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $threshold} {
-      lappend drivers [list $net $inst $pin $slew]
-    }
-  }
-  set count 0
-  foreach entry $drivers {
-    lassign $entry net inst pin slew
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {![llength $loads]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set name "eco_drive_$count"
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}_net
-    puts [format "eco_drive: %-40s %6.3f ns -> %6.3f ns, %d loads" [get_full_name $pin] $slew \
-      [get_property $pin slew_max] [llength $loads]]
-    incr count
-  }
-  puts "eco_drive: $count strong buffers"
-}
 
 # SRAM outputs whose net loads them past their Liberty limit (64 fF for every
 # SRAM of the chip) less a margin: in run 11, three bin_ram0 A_DOUT pins drove
@@ -111,4 +51,34 @@ proc drive_sram_outputs {limit} {
     }
   }
   puts "eco_drive: $count SRAM outputs buffered"
+}
+
+# The SRAMs' typical-corner Liberty allows less input slew than the slow and
+# fast views that the flow reads (run 9: B_MEN of u_delay_ram at 0.71 ns
+# against 0.48 ns at typical). Single-strength buffers that drive an SRAM
+# input are therefore made four times stronger.
+proc drive_sram_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {[[$driver_inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        replace_cell [get_cells [$driver_inst getName]] sg13g2_buf_4
+        incr count
+      }
+    }
+  }
+  puts "drive: $count SRAM input drivers made stronger"
 }

@@ -17,8 +17,13 @@ set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
+# The FFT channel holds the datapath, its write-back registers and the SRAM
+# input logic, about 190,000 um2 of cells at synthesis (run 14). At the
+# placement density of 0.6 over the 1,670 um from the window SRAM to the
+# core's east edge that needs 190 um between the halos, so the channel is
+# 300 um rather than the plan's first 200 um.
 set halo        40.0
-set fft_channel 200.0
+set fft_channel 300.0
 set clock_gap   160.0
 set west_band   150.0
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_global_route.tcl   Route capacity and SRAM diodes
+# pre_global_route.tcl   Route capacity, SRAM diodes and repair limits
 # ---------------------------------------------------------------------------
 
 # Metal2 carries the pin access and is kept freer, which shortens detailed
@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 source $::env(PROJECT_ROOT)/flow/sram_antenna.tcl
+
+# The repair after global routing keeps 10% from the slew and load limits, and
+# its timing repair works on the worst tenth of the failing endpoints: over
+# all of them it took 31 minutes (run 7). The ECO mends what is left.
+set ::env(SLEW_MARGIN)      10
+set ::env(CAP_MARGIN)       10
+set ::env(TNS_END_PERCENT)  10
