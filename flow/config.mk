@@ -92,6 +92,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # The FFT datapath and the SPI unit move to their planned areas, and the
 # chains are stitched by location, once global placement is done.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
