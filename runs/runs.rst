@@ -36,6 +36,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 11     a96c2ee  4     GDS, sign-off    -0.09     -0.52      0.015      n/a       0/0    52.7%
 12     840d86b  4     ECO, timing      +0.06     0.00       0.008      n/a       0/n/a  n/a
 13     095f27c  4     GDS, sign-off    +0.11     0.00       0.010      0         0/0    52.7%
+14     efa2f58  4     trials to GRT    -3.50     -78.9      -0.57      0         n/a    n/a
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -57,7 +58,9 @@ checks; its stages before the ECO are run 10's. Run 12 is a third ECO round
 on run 11's database, read by part of the sign-off run before the machine
 was shut down. Run 13 is ``make signoff`` from a clean clone with three ECO
 rounds (synthesis to placement at 4bdeffb, the rest at 095f27c; its record
-says why).
+says why). Run 14 is a set of trials from a build at efa2f58, stopped at
+placement, the clock tree or global routing; its row gives the trial that
+the closing flow follows, on global-route parasitics before their repair.
 
 2 Records
 =========
@@ -75,3 +78,4 @@ says why).
 .. include:: run_11.rst
 .. include:: run_12.rst
 .. include:: run_13.rst
+.. include:: run_14.rst
