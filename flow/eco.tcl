@@ -25,6 +25,11 @@ proc report_slack {label} {
   report_worst_slack -min -digits 3
 }
 
+# Gate cloning moves pins that the incremental global routes still hold, and
+# stopped the repair with GRT-0703 (run 15's fourth start), so the repairs
+# here size and buffer only.
+set ::env(SKIP_GATE_CLONING) 1
+
 # Placement before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
