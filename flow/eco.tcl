@@ -25,11 +25,6 @@ proc report_slack {label} {
   report_worst_slack -min -digits 3
 }
 
-# Gate cloning moves pins that the incremental global routes still hold, and
-# stopped the repair with GRT-0703 (run 15's fourth start), so the repairs
-# here size and buffer only.
-set ::env(SKIP_GATE_CLONING) 1
-
 # Placement before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -118,7 +113,11 @@ refresh_global_routes
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN)  10
 repair_design_helper
-repair_timing_helper -setup
+
+# The setup repair held -2.470 ns from its 100th move on and stopped with
+# GRT-0703 at the 580th, with and without gate cloning (run 15's fourth and
+# fifth starts), so it is held to 400 moves.
+repair_timing_helper -setup -max_iterations 400
 repair_timing_helper -hold
 
 # repair_timing can leave hold misses that it does not mend (RSZ-0064): in
