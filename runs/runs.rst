@@ -37,6 +37,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 12     840d86b  4     ECO, timing      +0.06     0.00       0.008      n/a       0/n/a  n/a
 13     095f27c  4     GDS, sign-off    +0.11     0.00       0.010      0         0/0    52.7%
 14     efa2f58  4     trials to GRT    -3.50     -78.9      -0.57      0         n/a    n/a
+15     9652c71  4     GDS, sign-off    -3.76     n/a        0.035      0         0/0    52.8%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -61,6 +62,9 @@ rounds (synthesis to placement at 4bdeffb, the rest at 095f27c; its record
 says why). Run 14 is a set of trials from a build at efa2f58, stopped at
 placement, the clock tree or global routing; its row gives the trial that
 the closing flow follows, on global-route parasitics before their repair.
+Run 15 is ``make signoff`` from a clean clone with the datapath in the FFT
+channel; it was started six times in the same clone at later commits (its
+record lists them), so its stages come from three commits.
 
 2 Records
 =========
@@ -79,3 +83,4 @@ the closing flow follows, on global-route parasitics before their repair.
 .. include:: run_12.rst
 .. include:: run_13.rst
 .. include:: run_14.rst
+.. include:: run_15.rst
