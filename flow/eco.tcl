@@ -31,6 +31,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Pins of each signal net before the edits. A repair can reconnect pins of
+# cells that it neither moves nor resizes (pin swaps on commutative inputs,
+# loads taken over from a removed buffer); their nets must be routed again
+# too. In run 15 one such net kept a route that ended on the pin it had left
+# (net48419: open in parasitics and in two pieces at LVS).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # Nets that the repairs change are estimated from placement: estimates from
 # the global routes of the routed database stopped repair_design (RSZ-0074 on
 # a net whose route reached 1 of its 8 pins). Every other net keeps its SPEF.
@@ -194,6 +216,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set reconnected 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+    incr reconnected
+  }
+}
+puts "eco: $reconnected of them with pins that changed"
 foreach net $::eco_rewired_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -208,6 +243,10 @@ if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas
+
+# Every changed net must have come out of the detailed router with a wire
+source $::env(PROJECT_ROOT)/flow/unrouted.tcl
+route_unrouted_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

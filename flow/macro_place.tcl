@@ -17,13 +17,13 @@ set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
-# The FFT channel holds the datapath, its write-back registers and the SRAM
-# input logic, about 190,000 um2 of cells at synthesis (run 14). At the
-# placement density of 0.6 over the 1,670 um from the window SRAM to the
-# core's east edge that needs 190 um between the halos, so the channel is
-# 300 um rather than the plan's first 200 um.
+# The FFT channel carries the SRAM pins' nets; the datapath stays south of
+# the block (place_units.tcl). A 300 um channel with the datapath moved into
+# it stretched the datapath along the channel and put the core tree's late
+# tail there (run 15); left empty at 300 or 450 um it pulled the tree's tail
+# in as well (run 16), so it keeps the plan's 200 um.
 set halo        40.0
-set fft_channel 300.0
+set fft_channel 200.0
 set clock_gap   160.0
 set west_band   150.0
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_units.tcl   FFT datapath and SPI unit moved to their planned areas
+# place_units.tcl   SPI unit moved to its planned area
 # ---------------------------------------------------------------------------
 
 # Global placement scores a net by its bounding box, which does not see the
@@ -7,7 +7,7 @@
 # block (run 14: registers from y = 778 to 2,090 um), so that its nets to the
 # SRAM pins in the face-to-face channel run round the lower pair, and the SPI
 # unit beside the register bank, 2 mm from its pads. Placement regions stop
-# global placement here (GPL-0304 at the region's initial iteration), so each
+# global placement here (GPL-0304 at the region's initial iteration), so the SPI
 # unit is moved instead: its registers and the logic that only feeds them are
 # mapped into the planned area, keeping their arrangement, and the registers
 # are held there while global placement runs again from those positions.
@@ -127,20 +127,22 @@ set lower      [find_macro_box $block *.u_fft_ram2.*]
 set window     [find_macro_box $block *.u_window_ram.*]
 
 # ===========================================================================
-# FFT datapath in the channel between the SRAM pairs
+# FFT datapath: where global placement puts it
 # ===========================================================================
 
-# From the window SRAM's west edge to the core's east edge, inside the halos,
-# with a 10 um margin
-set held [move_unit $block fft_datapath [list \
-  [expr {[lindex $window 0] + 10.0}] [expr {[lindex $lower 3] + $halo + 10.0}] \
-  [expr {$core_right - 10.0}] [expr {[lindex $upper 1] - $halo - 10.0}]] {
-  u_core.u_spectral_avg.u_fft_datapath.*
-  u_core.u_spectral_avg.u_fft_control.*
-  u_core.u_spectral_avg.fft_write_*
-  u_core.u_spectral_avg.u_fft_ram?.u_macro
-  u_core.u_spectral_avg.u_datapath_gate.*
-}]
+# Moving the datapath into the channel between the SRAM pairs was tried three
+# ways, judged at the clock tree with placement parasitics (run 16):
+#   whole channel, 300 um (run 15)      stretched along 1,670 um; setup
+#                                       -3.51 ns before the ECO, clk skew 0.91
+#   compact 1,000 um box, 450 um wide   wns -0.21 at placement, skew 0.953 ns
+#   300 um channel, not moved           skew 0.770 ns
+#   200 um channel, not moved           wns -0.22 at placement, skew 0.527 ns
+# The tree builder reaches the channel only round an SRAM pair, so every
+# register put there lands in the late tail of the core tree; left south of
+# the block, the datapath keeps its compact arrangement and the tree its
+# balance. Its SRAM nets' detours are mended by the repair after global
+# routing (pre_global_route.tcl).
+set held {}
 
 # ===========================================================================
 # SPI unit at the east pads
