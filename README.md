@@ -32,7 +32,19 @@ the row says otherwise; `runs/runs.rst` holds the runs table and records,
 `runs/signoff.csv` the figures that `signoff run --record` wrote from run 15,
 and `signoff/pending` every miss with its figure.
 
-What changed in this round, and what it gained:
+Run 16 (`runs/run_16.rst`) tried three places for the FFT datapath at the
+clock tree and global route, and keeps it where global placement puts it,
+south of its SRAM block, with the plan's 200 um channel (commit cad4c65):
+clk skew 0.527 ns at the clock tree with placement parasitics (run 15's
+channel: 0.912 ns routed), and the routed database entered the ECO at
+-0.917 ns setup and -0.006 ns hold (run 15: -3.509 and +0.005; run 13: -4.70
+and -0.60). The ECO ended at +0.010 ns setup and +0.050 ns hold on its own
+estimates, and now routes again every net whose pins changed and checks that
+no cell net is left without a wire (run 15's open net). Run 16's sign-off
+run was still going at this commit, so the table below still gives run 15's
+sign-off figures.
+
+What changed in the round before, and what it gained:
 
 - The specification's limits now bound `cs_n` into its core synchronizer at
   30 ns plus one core period from its `sclk`-referenced arrival; the
@@ -48,9 +60,8 @@ What changed in this round, and what it gained:
   Hold before the ECO is +0.005 ns against -0.60 ns in run 13.
 - The FFT datapath was moved into a 300 um face-to-face channel. That
   stretched its multipliers along 1,670 um, and the routed database entered
-  the ECO at -3.509 ns (run 13: -4.70 ns) and left it at -2.462 ns. This is
-  the main open item: a placement that keeps the datapath's own arrangement
-  is the next step.
+  the ECO at -3.509 ns (run 13: -4.70 ns) and left it at -2.462 ns. Run 16
+  keeps the datapath's own arrangement south of the block instead.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -118,9 +129,9 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   error of -21 to -25 dB in the model on a channel with an echo of 0.1 half a
   symbol late, which is too little for 64QAM there (specification section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. CI was last timed locally at 26 minutes (commit 4bdeffb);
-  the unit tests have since grown by the chip-level extra bench (about 20 s)
-  and the reacquisition model test (about 6 s), and CI was not timed again.
+  in a full run. The CI service's run after commit dbe623f passed in 1,524 s
+  (25 minutes), over the 20 minutes aimed at; most of it is synthesis and
+  placement of the chip (about 20 minutes when last timed locally).
 
 ## Layout of the repository
 
