@@ -90,3 +90,66 @@ place of -0.60 ns. The target of -0.43 ns (5% of the period) is not met: the
 remaining misses are the FFT datapath's SRAM address and multiplier paths
 that the repair at global route, limited to the worst tenth of its failing
 endpoints, left at -0.153 ns on global-route parasitics.
+
+Sign-off
+~~~~~~~~
+
+``signoff run --record`` (signoff 1.6d, 12 cores) on the database after the
+ECO ended ``SIGNOFF FAIL``: 21 checks passed, among them bench, coverage,
+mutants, gatesim, equiv, crossings, constrained, clocks, exceptions, sdc,
+grid, ir (1.09%), power (113.1 mW), macros, placement, corners and goals.
+It failed or left open these:
+
+.. code-block:: text
+
+   FAIL  antenna      net43501 on Metal2 at fanout43499/A (ratio 222.09, at most 200.00)
+   FAIL  parasitics   nothing fails under the pending row marchena_pna:parasitics: remove the row
+   OPEN  electrical   slew/func/slow_1p08V_125C: 8 pins over; worst _254683_/B 4.394 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 3 pins over; worst _238239_/Y 361.6 fF (at most 300)
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.19418 ns, twiddle_index[3]$_DFF_PN0_/Q to
+                      table_cos[7]$_SDFF_PP1_/D; 6 of 17187 endpoints miss, by 0.5164 ns in all
+                      hold/func/fast_1p32V_m40C: -0.030266 ns, window_wdata[9]$_DFFE_PP_/Q to
+                      u_window_ram.u_macro/A_DIN[9]; 1 of 17138 endpoints miss
+   OPEN  routing      top_layer: 34 nets above Metal5 (the pads' own TopMetal2; tool row)
+   OPEN  lvs          gds/cells: 633924 cells differ between the GDS and the database
+   FAIL  drc          the same GDS; its wells deck was stopped (below)
+
+The parasitics check passes, which mends run 15's open net, and its pending
+row is removed. The slew misses lie on a net from a ``sg13g2_nand3_1`` at
+(1628, 2075) um in the FFT channel to a gate at (1752, 1709) um south of the
+lower SRAM pair: 370 um, across the pair. The ECO repairs nets that its
+estimates show; this one it did not repair. The setup misses run from the
+FFT control's twiddle index to the datapath's twiddle table, and the hold
+miss is one window SRAM data input. The setup and hold misses, the slew and
+load misses and the antenna ratio are left for a second ECO round, which was
+not run for lack of time.
+
+The first GDS was wrong. The work tree's build folder had been seeded with
+run 15's synthesis and its ``objects`` folder, and that folder's
+``klayout.lyt`` gives the LEF files as paths relative to the DEF's folder,
+one level shallower in run 15's clone. The merge log then read ``Macro not
+found in LEF file: sg13g2_nor4_1 - creating dummy macro`` for every cell, and
+each mirrored cell was streamed one row low. The density deck in ``make gds``
+spent over 25 minutes on rule ``Slt.i_M1`` at 16.5 GB on that GDS (1 minute
+in run 15). lvs reported every cell misplaced. The drc decks of the sign-off
+run were stopped, and so was ``make signoff``'s own sign-off run, which had
+begun on the same GDS. The technology file was written again by the flow,
+the GDS streamed again with no missing macro, and the seal ring, fill and
+density deck and ``signoff run --only lvs,drc,routing`` were run on it.
+
+Own checks on the final database with the sign-off run's parasitics:
+
+.. code-block:: text
+
+   clock_skew_insertion_slow    FAIL   clk rise 7780 sinks, 2.514 to 3.263 ns, skew 0.749 (limit 0.6)
+   clock_skew_insertion_fast    PASS   clk skew 0.458
+   lane_table_slow              PASS
+   lane_table_fast              PASS
+   utilization                  PASS   52.52 %, die aspect 1.097
+   current_density              PASS
+   scan shift: 4 of 4 chains pass (2,076, 2,076, 2,076, 2,075 flip-flops)
+   routed nets: 99382, with wires above Metal5: 0
+   XCHECK PASS
+
+The reacquisition run was not repeated: the RTL is that of run 15, whose
+run read +3.85 dB.

@@ -38,7 +38,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 13     095f27c  4     GDS, sign-off    +0.11     0.00       0.010      0         0/0    52.7%
 14     efa2f58  4     trials to GRT    -3.50     -78.9      -0.57      0         n/a    n/a
 15     9652c71  4     GDS, sign-off    -3.76     n/a        0.035      0         0/0    52.8%
-16     cad4c65  4     ECO              +0.010    n/a        0.050      0         0/n/a  n/a
+16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/n/a  52.5%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -67,9 +67,8 @@ Run 15 is ``make signoff`` from a clean clone with the datapath in the FFT
 channel; it was started six times in the same clone at later commits (its
 record lists them), so its stages come from three commits.
 Run 16 holds three placement trials from run 15's synthesis and a full pass
-from the chosen one (t1) in its work tree at commit cad4c65; its row gives
-the ECO's own figures after its repair, on placement estimates for the
-changed nets, until the sign-off run reads the routed layout.
+from the chosen one (t1) in its work tree at commit cad4c65, with one ECO
+round; its GDS was streamed twice (its record says why).
 
 2 Records
 =========
