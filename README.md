@@ -93,23 +93,29 @@ What changed in the round before, and what it gained:
 | Power on the workload | none stated | 113.1 mW | `signoff`, power, run 16 |
 | Antennas | the kit's rules | one net at ratio 222 against 200 (run 15: passes) | `signoff`, antenna, run 16 |
 | Antennas, strict deck | 220 may stand | 10 markers, ratios not read | `make antenna-strict`, run 15 |
-| Density after fill | the kit's density rules | 0 markers | `make gds`, run 15 |
+| Density after fill | the kit's density rules | 0 markers (Metal5 50.5%) | `flow/finish_gds.sh`, run 16 |
 | DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 15 |
 | Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,075 to 2,076) | `tests/scan/run.sh`, run 16 |
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
-- The FFT datapath stretched along its channel (above): setup, slew and load
-  fail in run 15 on its multiplier nets, which neither the repair after
-  global routing nor the ECO shortens.
-- The core tree's skew misses 0.6 ns at the slow corner in both run 13 (0.620
-  ns) and run 15 (0.912 ns). Every path into the FFT channel runs round an
-  SRAM pair; an own branch for the channel, leaves moved up a level and twin
-  buffers in the channel were tried (run 14) and none met it.
-- The closing run is not one run at one commit: it went on from later
-  commits after five stops (`runs/run_15.rst`), and the ECO ran one round
-  with its setup repair held to 400 moves because the repair stopped with
-  GRT-0703 after 580.
+- Run 16 leaves setup (-0.194 ns, 6 endpoints), hold (-0.030 ns, one
+  window SRAM input), 8 slew and 3 load misses and one antenna ratio of 222.
+  It ran one ECO round. The flow now runs two, which has not yet been tried
+  on this placement. The slew misses are on a net that crosses the lower FFT
+  SRAM pair from a gate that global placement left in the channel.
+- The routed database enters the ECO at -0.917 ns against the -0.43 ns
+  target. The repair at global route works on the worst tenth of its failing
+  endpoints only, and the ECO still strengthens 249 SRAM input drivers.
+- The core tree's skew misses 0.6 ns at the slow corner: 0.749 ns in run 16
+  (0.527 ns at the clock tree with placement parasitics), run 15 0.912,
+  run 13 0.620. The earliest sink is the window SRAM's clock pin (2.514 ns)
+  and the latest are FFT write-back registers (3.263 ns). In run 14 an own
+  branch for the channel, leaves moved up a level and twin buffers in the
+  channel were tried, and none met the limit.
+- Run 16 is not a closing run. Placement and the clock tree ran at 4 threads
+  in a trial work tree from run 15's synthesis, and the rest ran at 12
+  threads at commit cad4c65 (`runs/run_16.rst`).
 - The 64QAM chip reacquisition run reads +3.85 dB. At the reset gains the
   64QAM floor keeps falling for about 30,000 samples after the wait, and the
   carrier loop failed to lock in 20 of 32 model runs. The run stands outside
@@ -121,8 +127,8 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   stand in the sign-off configuration), and two need inputs outside the
   interface timing and are caught by the unit benches `farrow_burst_tb` and
   `request_overlap_tb` only.
-- The hand-off views were not built on run 15 (`make views`), and the strict
-  antenna deck's 10 markers were not read.
+- The hand-off views were not built on run 16 (`make views`), and the strict
+  antenna deck was not run on it (run 15: 10 markers, not read).
 - The timing models count the constraints' input driver into each arc (about
   0.36 ns on `miso`'s clock-to-output), as `doc/integration.rst` says.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
