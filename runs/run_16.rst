@@ -135,7 +135,18 @@ in run 15). lvs reported every cell misplaced. The drc decks of the sign-off
 run were stopped, and so was ``make signoff``'s own sign-off run, which had
 begun on the same GDS. The technology file was written again by the flow,
 the GDS streamed again with no missing macro, and the seal ring, fill and
-density deck and ``signoff run --only lvs,drc,routing`` were run on it.
+density deck and ``signoff run --only lvs,drc,routing`` were run on it
+(an ``--only`` run is no sign-off):
+
+.. code-block:: text
+
+   density markers: 0
+   OPEN  routing      5 of 6 items passed (top_layer: the pads' TopMetal2, tool row)
+   PASS  drc          3 of 3 items passed, 1997 s
+   FAIL  lvs          27 of 28 items passed, 2236 s
+           fail pending/*: nothing fails under the pending row marchena_pna:lvs: remove the row
+
+LVS is clean on the second GDS and its pending row is removed.
 
 Own checks on the final database with the sign-off run's parasitics:
 

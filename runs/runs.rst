@@ -38,7 +38,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 13     095f27c  4     GDS, sign-off    +0.11     0.00       0.010      0         0/0    52.7%
 14     efa2f58  4     trials to GRT    -3.50     -78.9      -0.57      0         n/a    n/a
 15     9652c71  4     GDS, sign-off    -3.76     n/a        0.035      0         0/0    52.8%
-16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/n/a  52.5%
+16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/0    52.5%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet

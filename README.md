@@ -35,9 +35,9 @@ run (`signoff run --record`) ended `SIGNOFF FAIL` with 21 checks passing:
   was not run.
 - Parasitics pass: the ECO's open net of run 15 is mended.
 - The first GDS was streamed with a layer technology file copied from
-  another build folder, so lvs and drc read a GDS with misplaced cells. The
-  GDS was streamed again and lvs and drc run again on it; the LVS and DRC rows
-  below give that run.
+  another build folder, so lvs and drc read a GDS with misplaced cells. On
+  the GDS streamed again, lvs and drc are clean (`signoff run --only
+  lvs,drc,routing`), and density after fill has 0 markers.
 - The routed database entered the ECO at -0.917 ns setup and -0.006 ns hold
   (run 15: -3.509 and +0.005; run 13: -4.70 and -0.60), against the -0.43 ns
   target.
@@ -88,13 +88,13 @@ What changed in the round before, and what it gained:
 | Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 16 |
 | Lane data-to-clock mismatch | 0.8 ns | passes at both corners (run 15 in `doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 16 |
 | DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 16 |
-| LVS | clean | one open net (an ECO buffer's route) | `signoff`, lvs, run 15 |
+| LVS | clean | passes on the second GDS (27 of 28 items; the 28th asked for its pending row to go) | `signoff`, lvs, run 16 |
 | Static IR drop | 3% | 1.09% | `signoff`, ir, run 16 |
 | Power on the workload | none stated | 113.1 mW | `signoff`, power, run 16 |
 | Antennas | the kit's rules | one net at ratio 222 against 200 (run 15: passes) | `signoff`, antenna, run 16 |
 | Antennas, strict deck | 220 may stand | 10 markers, ratios not read | `make antenna-strict`, run 15 |
 | Density after fill | the kit's density rules | 0 markers (Metal5 50.5%) | `flow/finish_gds.sh`, run 16 |
-| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 15 |
+| DRC, the kit's main deck | no marker | passes on the second GDS; extra rules not run | `signoff`, drc, run 16 |
 | Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,075 to 2,076) | `tests/scan/run.sh`, run 16 |
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
