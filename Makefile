@@ -52,13 +52,15 @@ scan:
 
 SIGNOFF_OUT := build/signoff
 
-# The command runs in full on the chip GDS, then the project's own checks on
-# its parasitics and current files. Every part runs, even after a density
+# The command runs in full on the chip GDS, with the thread count pinned by
+# THREADS (FLOW_THREADS for the flow) and its figures written to
+# runs/signoff.csv, then the project's own checks on its parasitics and
+# current files. Every part runs, even after a density
 # miss in the GDS step, and the target fails if any part failed.
 signoff:
 	status=0; \
 	$(MAKE) gds || status=1; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

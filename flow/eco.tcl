@@ -239,7 +239,14 @@ puts "eco: $changed nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
+# Rerouted nets can break the antenna rule again after a repair: run 16's
+# single repair left net43501 at a ratio of 222 against 200. The repair and
+# the router alternate until no violation is left, three times at most.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {![repair_antennas]} {
+    break
+  }
+  puts "eco: antenna repair pass $pass"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas
