@@ -178,6 +178,65 @@ mend_hold $::env(HOLD_SLACK_MARGIN)
 
 # A second round catches what the first round's new buffers left
 repair_design_helper
+
+# repair_design judges each net on its placement estimate, so a routed net
+# that detours far beyond it keeps its slew or load miss: in runs 16 and 17 a
+# two-pin net from a nand3_1 ran 370 um apart but carried 0.33 pF across the
+# lower FFT SRAM pair (4.39 ns of slew against 2.51), and repair_design found
+# the same 8 slew misses before and after each of its passes. Each net that
+# still misses on its extracted parasitics gets a strong buffer beside its
+# driver, which then drives the routed length.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc mend_slew {} {
+  set nets [dict create]
+  foreach name [violating_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 41 "mend_slew: no pin $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set mended 0
+  dict for {name net} $nets {
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]]} {
+      continue
+    }
+    set driver [$dbnet getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set cell "slew_mend_$::slew_mend_count"
+    incr ::slew_mend_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name $cell -net_name ${cell}_net
+    puts "eco: $name from [[$driver getInst] getName] ([llength $loads] loads) now driven by $cell"
+    incr mended
+  }
+  puts "eco: $mended nets over their slew or load limit on extracted parasitics buffered"
+}
+set ::slew_mend_count 0
+mend_slew
 report_slack "func after"
 
 # Only new, resized or moved cells may move in legalization: cells that the
