@@ -49,8 +49,8 @@ Trial                                  Result
 =====================================  ==============================================
 Placement regions for both units       ``GPL-0304`` at the region's first iteration
                                        (its target density became -0.0000)
-Units moved, ``global_placement        ``GPL-0156``: every instance placed, so the
--incremental``                         incremental step was skipped; logic left south
+Units moved, then                      ``GPL-0156``: every instance placed, so the
+``global_placement -incremental``      incremental step was skipped; logic left south
                                        of the SRAMs gave wns -4.23 ns
 Units and their input logic moved,     wns -3.37 ns: the moved logic kept its
 no placement again                     compressed and stretched shape

@@ -39,6 +39,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 14     efa2f58  4     trials to GRT    -3.50     -78.9      -0.57      0         n/a    n/a
 15     9652c71  4     GDS, sign-off    -3.76     n/a        0.035      0         0/0    52.8%
 16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/0    52.5%
+17     21548c1  4     GDS, sign-off    -0.15     n/a        0.030      0         0/0    52.5%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -69,6 +70,9 @@ record lists them), so its stages come from three commits.
 Run 16 holds three placement trials from run 15's synthesis and a full pass
 from the chosen one (t1) in its work tree at commit cad4c65, with one ECO
 round; its GDS was streamed twice (its record says why).
+Run 17 is ``make signoff`` from a clean clone of commit 21548c1 with an
+empty build folder, every stage at 12 threads, with two ECO rounds; its
+record also holds a clock-tree trial and a third ECO round in work trees.
 
 2 Records
 =========
@@ -89,3 +93,4 @@ round; its GDS was streamed twice (its record says why).
 .. include:: run_14.rst
 .. include:: run_15.rst
 .. include:: run_16.rst
+.. include:: run_17.rst

@@ -9,9 +9,9 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 16](doc/images/routed.png)
+![Routed layout, run 17](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 16, scaled down
+The picture is the flow's final routing view of run 17, scaled down
 (`make picture`): the FFT SRAMs in the north-east with a 200 um channel
 between their pairs and the datapath south of them, the window SRAM beside them, the delay SRAM in
 the centre and the two bin SRAMs on the south edge, with the lane pads on the
@@ -21,49 +21,60 @@ west side and the host pads on the east.
 
 The design is **not signed off**, and no release is tagged.
 
-Run 16 (`runs/run_16.rst`) tried three places for the FFT datapath at the
-clock tree and global route, and keeps it where global placement puts it,
-south of its SRAM block, with the plan's 200 um channel (commit cad4c65).
-Its full pass went on from that trial's clock tree database at cad4c65 with
-12 threads; placement and the clock tree ran at 4 threads in the trial's
-work tree, so it is not a closing run from a clean checkout. Its sign-off
-run (`signoff run --record`) ended `SIGNOFF FAIL` with 21 checks passing:
+Run 17 (`runs/run_17.rst`) is `make signoff FLOW_THREADS=12 THREADS=12`
+from a clean clone of commit 21548c1 with an empty build folder: synthesis
+to GDS in 2 h 19 min, every stage at 12 threads, then `signoff run
+--record` (12 cores) and the own checks. It ended `SIGNOFF FAIL` with 24
+checks passing:
 
-- Setup is -0.194 ns on 6 endpoints, against run 15's -3.765 ns. Hold is
-  -0.030 ns on one SRAM input. There are 8 slew and 3 load misses and one
-  antenna ratio of 222 against 200. All four are for a second ECO round that
-  was not run.
-- Parasitics pass: the ECO's open net of run 15 is mended.
-- The first GDS was streamed with a layer technology file copied from
-  another build folder, so lvs and drc read a GDS with misplaced cells. On
-  the GDS streamed again, lvs and drc are clean (`signoff run --only
-  lvs,drc,routing`), and density after fill has 0 markers.
-- The routed database entered the ECO at -0.917 ns setup and -0.006 ns hold
-  (run 15: -3.509 and +0.005; run 13: -4.70 and -0.60), against the -0.43 ns
-  target.
-- clk skew is 0.749 ns at slow (run 15: 0.912).
+- Setup misses by 0.151 ns on 3 endpoints at the slow corner in `func`
+  (run 16: -0.194 ns on 6). Hold passes in both modes at every corner
+  (+0.030 ns).
+- 8 slew and 2 load misses remain on two long nets that cross the lower FFT
+  SRAM pair.
+- Antennas pass (the ECO now alternates antenna repair and routing); the
+  check failed only because run 16's pending row was still listed, and that
+  row is now removed.
+- LVS and DRC pass, parasitics pass, IR drop is 1.09%, power 113.2 mW.
+- The routing row stays open as a fault of the command (`tool:` row).
+- The routed database entered the ECO at -0.917 ns setup and -0.006 ns hold,
+  against the -0.43 ns target.
+- Own checks: clk skew is 0.748 ns at slow against 0.6 ns and fails; the
+  lane tables, utilization (52.5%), current density, scan shift (4 chains),
+  routed layers and the four-state check pass. The 64QAM reacquisition run
+  still reads +3.85 dB against 1 dB (RTL unchanged since run 15).
+- `make views` built and checked all 9 hand-off views from run 17's
+  database, and the strict antenna deck found no marker in its GDS.
 
-The table gives run 16's figures unless the row says otherwise.
-`runs/signoff.csv` is from run 16's `--record` run.
+The setup miss and the skew have one cause (`runs/run_17.rst`): the tree
+builder hung leaf buffers on both sides of the lower FFT SRAM pair from one
+parent, so 24 leaf buffers see over 0.5 ns of input slew and their
+registers come up to 0.45 ns after the median. Hold repair then put delay
+cells in front of those registers, and they lengthen the failing setup path
+by 2.15 ns.
 
-What changed in the round before, and what it gained:
+The table gives run 17's figures unless the row says otherwise.
+`runs/signoff.csv` is from run 17's `--record` run, and the lane table,
+pinout and pointer-path figures in `doc/` come from run 17's database.
 
-- The specification's limits now bound `cs_n` into its core synchronizer at
-  30 ns plus one core period from its `sclk`-referenced arrival; the
-  constrained check passes.
-- The settling wait of `phase_cordic` is 12,288 phase samples, derived from
-  the carrier loop's 4,096 acquisition symbols and its settling (review entry
-  18). The model test holds QPSK, 16QAM and 64QAM within 1 dB; the 64QAM chip
-  run still reads +3.85 dB (below).
-- The SPI unit now sits at the east pads and the `sclk` test clock is moved up
-  the core tree in the clock tree stage, so `miso` meets the shift budget
-  (+0.366 ns in shift) without a clock edit in the ECO.
-- Slew, load, setup and hold are repaired after global routing (11 minutes).
-  Hold before the ECO is +0.005 ns against -0.60 ns in run 13.
-- The FFT datapath was moved into a 300 um face-to-face channel. That
-  stretched its multipliers along 1,670 um, and the routed database entered
-  the ECO at -3.509 ns (run 13: -4.70 ns) and left it at -2.462 ns. Run 16
-  keeps the datapath's own arrangement south of the block instead.
+What changed in this round, and what it gained:
+
+- The ECO runs two rounds. The second entered at -0.257 ns setup on
+  extracted parasitics from the first round's routes and left the database
+  at -0.151 ns at sign-off (one round: -0.194 ns, run 16). Hold went from
+  -0.030 ns to +0.030 ns.
+- Antenna repair and detailed routing alternate up to three times in each
+  ECO round: the antenna check passes (run 16: one net at ratio 222).
+- `make signoff` pins the sign-off command's cores to `THREADS` and records
+  its figures in `runs/signoff.csv`.
+- The ECO buffers each net that still misses its slew or load limit on
+  extracted parasitics, which `repair_design` does not repair since it
+  judges nets on their placement estimates. It came after run 17 and was
+  tried in a third ECO round on run 17's database only. There it removed
+  the two long nets' slew and load misses (two pins stay 3 ps over), while
+  setup went from -0.200 to -0.401 ns on the twiddle-table paths, which the
+  new buffers do not touch: more ECO rounds do not converge there
+  (`runs/run_17.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -74,61 +85,58 @@ What changed in the round before, and what it gained:
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (16 by the chip bench alone) | `signoff`, mutants |
 | First settled pair after a reset, each modulation | within 1 dB of the floor | model passes; 64QAM chip run +3.85 dB | `make unit`, `make reacquire` |
-| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 16 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 16 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 16 |
-| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 16 |
-| Utilization (cells and SRAMs over core) | 53% | 52.52%, aspect 1.097 | `scripts/utilization.tcl`, run 16 |
-| Setup, func, slow corner | no negative slack | -0.194 ns, 6 endpoints (run 15: -3.765; run 13: +0.113) | `signoff`, slack, run 16 |
-| Hold, func and shift, all corners | no negative slack | -0.030 ns (fast), one SRAM input | `signoff`, slack, run 16 |
-| Setup in shift, slow corner | no negative slack | passes | `signoff`, slack, run 16 |
-| Slew, load, fanout | the Liberty limits | 8 slew and 3 load misses (run 15: 29 and 4) | `signoff`, electrical, run 16 |
-| clk skew, slow / fast | 0.6 ns | 0.749 ns / 0.458 ns (run 15: 0.912 / 0.545) | `scripts/clock_tree.tcl`, run 16 |
-| clk insertion, slow | 3.5 ns | 3.263 ns | `scripts/clock_tree.tcl`, run 16 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 16 |
-| Lane data-to-clock mismatch | 0.8 ns | passes at both corners (run 15 in `doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 16 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 16 |
-| LVS | clean | passes on the second GDS (27 of 28 items; the 28th asked for its pending row to go) | `signoff`, lvs, run 16 |
-| Static IR drop | 3% | 1.09% | `signoff`, ir, run 16 |
-| Power on the workload | none stated | 113.1 mW | `signoff`, power, run 16 |
-| Antennas | the kit's rules | one net at ratio 222 against 200 (run 15: passes) | `signoff`, antenna, run 16 |
-| Antennas, strict deck | 220 may stand | 10 markers, ratios not read | `make antenna-strict`, run 15 |
-| Density after fill | the kit's density rules | 0 markers (Metal5 50.5%) | `flow/finish_gds.sh`, run 16 |
-| DRC, the kit's main deck | no marker | passes on the second GDS; extra rules not run | `signoff`, drc, run 16 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,075 to 2,076) | `tests/scan/run.sh`, run 16 |
+| Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 17 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 17 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 17 |
+| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 17 |
+| Utilization (cells and SRAMs over core) | 53% | 52.53%, aspect 1.097 | `scripts/utilization.tcl`, run 17 |
+| Setup, func, slow corner | no negative slack | -0.151 ns, 3 endpoints (run 16: -0.194; run 13: +0.113) | `signoff`, slack, run 17 |
+| Hold, func and shift, all corners | no negative slack | +0.030 ns (run 16: -0.030) | `signoff`, slack, run 17 |
+| Setup in shift, slow corner | no negative slack | +0.252 ns (`miso`) | `signoff`, slack, run 17 |
+| Slew, load, fanout | the Liberty limits | 8 slew and 2 load misses (run 16: 8 and 3) | `signoff`, electrical, run 17 |
+| clk skew, slow / fast | 0.6 ns | 0.748 ns / 0.458 ns (run 16: 0.749 / 0.458) | `scripts/clock_tree.tcl`, run 17 |
+| clk insertion, slow | 3.5 ns | 3.263 ns | `scripts/clock_tree.tcl`, run 17 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 17 |
+| Lane data-to-clock mismatch | 0.8 ns | 0.541 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 17 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 17 |
+| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 17 |
+| Static IR drop | 3% | 1.09% `VDD`, 0.94% `VSS` | `signoff`, ir, run 17 |
+| Power on the workload | none stated | 113.2 mW | `signoff`, power, run 17 |
+| Antennas | the kit's rules | passes; the check fails only on run 16's pending row, which run 17 no longer needs | `signoff`, antenna, run 17 |
+| Antennas, strict deck | 220 may stand | 0 markers | `make antenna-strict`, run 17 |
+| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 17 |
+| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 17 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,075 to 2,076) | `tests/scan/run.sh`, run 17 |
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
-- Run 16 leaves setup (-0.194 ns, 6 endpoints), hold (-0.030 ns, one
-  window SRAM input), 8 slew and 3 load misses and one antenna ratio of 222.
-  It ran one ECO round. The flow now runs two, which has not yet been tried
-  on this placement. The slew misses are on a net that crosses the lower FFT
-  SRAM pair from a gate that global placement left in the channel.
+- Run 17 leaves setup at -0.151 ns on 3 endpoints and 8 slew and 2 load
+  misses. The failing setup path carries three hold delay cells (2.15 ns)
+  put in front of registers whose clock leaf is late; the slew misses are on
+  two nets routed across the lower FFT SRAM pair.
 - The routed database enters the ECO at -0.917 ns against the -0.43 ns
   target. The repair at global route works on the worst tenth of its failing
   endpoints only, and the ECO still strengthens 249 SRAM input drivers.
-- The core tree's skew misses 0.6 ns at the slow corner: 0.749 ns in run 16
+- The core tree's skew misses 0.6 ns at the slow corner: 0.748 ns in run 17
   (0.527 ns at the clock tree with placement parasitics), run 15 0.912,
-  run 13 0.620. The earliest sink is the window SRAM's clock pin (2.514 ns)
-  and the latest are FFT write-back registers (3.263 ns). In run 14 an own
-  branch for the channel, leaves moved up a level and twin buffers in the
-  channel were tried, and none met the limit.
-- Run 16 is not a closing run. Placement and the clock tree ran at 4 threads
-  in a trial work tree from run 15's synthesis, and the rest ran at 12
-  threads at commit cad4c65 (`runs/run_16.rst`).
-- The 64QAM chip reacquisition run reads +3.85 dB. At the reset gains the
-  64QAM floor keeps falling for about 30,000 samples after the wait, and the
-  carrier loop failed to lock in 20 of 32 model runs. The run stands outside
-  the sign-off bench (`make reacquire`, part of the own checks), where a
-  failing run would leave coverage and mutants unmeasured.
+  run 13 0.620. The earliest sink is the window SRAM's clock pin (2.515 ns)
+  and the latest are FFT write-back registers (3.263 ns), behind leaf
+  buffers grouped across the lower FFT SRAM pair. In run 14 an own branch
+  for the channel, leaves moved up a level and twin buffers in the channel
+  were tried, and in run 17 a trial hung the late leaf buffers higher in the
+  tree (0.527 to 0.509 ns at the clock tree); none met the limit.
+- The 64QAM chip reacquisition run reads +3.85 dB (run 17, as in run 15).
+  At the reset gains the 64QAM floor keeps falling for about 30,000 samples
+  after the wait, and the carrier loop failed to lock in 20 of 32 model runs.
+  The run stands outside the sign-off bench (`make reacquire`, part of the
+  own checks), where a failing run would leave coverage and mutants
+  unmeasured.
 - Mutants: the chip bench alone catches 26 of 30 and 16 of 20 in control,
   which binds at a release. The extra chip-level bench in `tests/unit/chip`
   adds two control catches. Four survivors change no output (their reasons
   stand in the sign-off configuration), and two need inputs outside the
   interface timing and are caught by the unit benches `farrow_burst_tb` and
   `request_overlap_tb` only.
-- The hand-off views were not built on run 16 (`make views`), and the strict
-  antenna deck was not run on it (run 15: 10 markers, not read).
 - The timing models count the constraints' input driver into each arc (about
   0.36 ns on `miso`'s clock-to-output), as `doc/integration.rst` says.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
@@ -137,9 +145,10 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   error of -21 to -25 dB in the model on a channel with an echo of 0.1 half a
   symbol late, which is too little for 64QAM there (specification section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. The CI service's run after commit dbe623f passed in 1,524 s
-  (25 minutes), over the 20 minutes aimed at; most of it is synthesis and
-  placement of the chip (about 20 minutes when last timed locally).
+  in a full run. The CI service's last run (commit 4b0f5fc) passed in
+  1,644 s (27 minutes), over the 20 minutes aimed at; most of it is the
+  chip's synthesis and placement (15 minutes at 12 threads in run 17) and
+  the sign-off command's bench, coverage and mutant checks.
 
 ## Layout of the repository
 
