@@ -173,7 +173,37 @@ tree from run 17's placement at 3 threads. It moved 12 leaf buffers (by
 0.34 to 0.47 ns each) and left 6, whose nets up the tree were at the
 fanout limit or made them later. Skew at the clock tree went from 0.527 to
 0.509 ns (fast 0.364 ns) with the same setup (wns -0.07 ns). That gain is
-too small to be told from the routed skew, so the trial is not in the flow.
+too small to be told from the routed skew, and the trial was not kept.
+
+A second trial, from the same placement at 8 threads, leaves each leaf
+buffer where it is and gives the late ones a new parent instead: the leaf
+buffers of a parent whose registers come more than 0.2 ns after the median
+go under a new ``sg13g2_buf_16`` at their centre, fed from the net above the
+parent (or the first one up with room under the fanout limit), and a split
+that leaves them later is taken back (``split_late_leaves``,
+a procedure written for the trial beside ``target_sram_clocks`` in
+``flow/clock_targets.tcl``). It split off 10 groups of 2 to 5 leaf buffers,
+each 0.16 to 0.30 ns earlier on the flow's estimate:
+
+.. code-block:: text
+
+   clock_targets: 3 late leaf buffers of clkbuf_8_222_0_core_clk under late_leaf_6 on clknet_4_13_1_core_clk: 3.076 -> 2.896 ns
+   clock_targets: 4 late leaf buffers of clkbuf_8_223_0_core_clk under late_leaf_7 on clknet_4_13_1_core_clk: 3.138 -> 2.961 ns
+   clock_targets: 10 groups of late leaf buffers split off (median 2.807 ns)
+   clk skew, slow   0.527 -> 0.455 ns  (2.702 to 3.158 ns; latest fft_write_data[62])
+   clk skew, fast   0.312 ns
+   timing after the tree  wns -0.07  tns -0.07 (unchanged)
+
+At global routing (12 threads) the same trial read setup -1.465 ns before
+the repair (run 17: -0.951) and -0.337 ns after it (run 17: -0.153), 110
+failing endpoints before the repair against 93, the worst at the FFT
+datapath's ``multiplicand_im[16]``. Hold repair had reached -0.344 ns at its
+270th iteration when the run was stopped (run 17: -0.059 ns after 320). The
+late datapath registers had been taking a late clock that their own input
+paths needed: made earlier, those paths miss by more. The split is therefore
+not in the flow. Closing the skew there needs those paths shortened first
+(the FFT datapath's multiplier and twiddle-table logic), or the tail
+balanced by making the rest of the tree later, not the tail earlier.
 
 Electrical misses
 ~~~~~~~~~~~~~~~~~

@@ -123,8 +123,11 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   and the latest are FFT write-back registers (3.263 ns), behind leaf
   buffers grouped across the lower FFT SRAM pair. In run 14 an own branch
   for the channel, leaves moved up a level and twin buffers in the channel
-  were tried, and in run 17 a trial hung the late leaf buffers higher in the
-  tree (0.527 to 0.509 ns at the clock tree); none met the limit.
+  were tried. In run 17 one trial hung the late leaf buffers higher in the
+  tree (0.527 to 0.509 ns at the clock tree), and another gave them new
+  parents one level up (0.455 ns at the clock tree), which made setup at
+  global route -0.337 ns against -0.153: the late FFT datapath registers
+  need their late clock until their input paths are shorter.
 - The 64QAM chip reacquisition run reads +3.85 dB (run 17, as in run 15).
   At the reset gains the 64QAM floor keeps falling for about 30,000 samples
   after the wait, and the carrier loop failed to lock in 20 of 32 model runs.
