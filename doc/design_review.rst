@@ -258,9 +258,10 @@ part of the unit tests.
 4 Settling wait
 ===============
 
-The case below was found in the model's reacquisition figures after the
-third reading. It changes the settling wait of ``phase_cordic``, its model
-and the test cases. The table uses the same columns.
+The cases below were found in the reacquisition figures after the third
+reading. Case 18 changes the settling wait of ``phase_cordic`` and case 19
+the centre tap of the 4-tap equalizer, each with its model and the test
+cases. The table uses the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,30 @@ and the test cases. The table uses the same columns.
        still falling there, as in section 4.4.5 (Reacquisition). The run
        stays an open item outside the sign-off bench, where a failing run
        would leave coverage and mutants unmeasured.
+   * - 19
+     - The chip testbench run ``reacquire`` read the first settled 64QAM
+       frame pair 3.85 dB above the floor in bins 16 to 143 with the
+       12,288-sample wait, and the model gave the same figures from the same
+       reset. The carrier and timing loops had settled by then. Loading the
+       equalizer weights of the same place 65,536 phase samples later at the
+       first settled pair brought that pair to the floor, and loading the
+       carrier or timing state did not. The 4-tap equalizer had its centre at
+       its oldest tap, so it converged along the slowest mode of its update
+       (a time constant of about 52,000 symbols at the reset step). Its 64QAM
+       symbol errors fell from about 5% after acquisition to 0.1% only some
+       60,000 symbols later.
+     - serious
+     - The centre tap keeps two taps (one symbol) behind it for every tap
+       count. With 4 taps it moves from tap 3 to tap 1, and decisions leave
+       one symbol earlier. 6 and 8 taps are unchanged, and so is the wait.
+       In the model the 64QAM floor in bins 16 to 511 is then settled at the
+       wait (within 0.4 dB of the floor 40,960 samples later), the first
+       settled pair reads +0.6 dB on average against +1.2 dB before, and
+       23 of the 32 runs of section 4.4.5 (Reacquisition) lock against 19.
+     - The chip testbench run ``reacquire`` passes at +0.02 dB (first pair
+       15.01 dB, floor 14.99 dB), as the model does from the same reset.
+       ``reacquire_cases.py`` gives QPSK +0.9, 16QAM -0.1 and 64QAM -0.1 dB.
+       The decider unit testbench compares the 4-, 6- and 8-tap equalizers
+       with the model, and fails on a 4-tap model with the former centre.
+       The chip testbench runs of the sign-off bench pass on the regenerated
+       cases.

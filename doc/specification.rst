@@ -432,9 +432,8 @@ cells for each 18x18 multiplier) and the carrier loop. With 8 taps the count
 would also pass one and a half times the specification's cell limit of 62,000.
 
 The smaller equalizer has a cost. In the model, an echo of 0.1 half a symbol
-late leaves a decision error of -21 to -25 dB with 4 taps, against -30 dB with
-6 or 8, which is too little for 64QAM on such a channel. The cases of the chip
-testbench have no echo.
+late leaves a decision error of -27 to -30 dB with 4 taps, against about
+-30 dB with 6 or 8. The cases of the chip testbench have no echo.
 
 11 Verification
 ===============

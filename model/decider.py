@@ -108,8 +108,12 @@ class Decider:
         self.kp = carrier_gain & 15
         self.ki = (carrier_gain >> 8) & 15
         self.taps = taps
-        self.lead = taps // 4
-        centre = 2 * (taps // 4) + 1
+
+        # The centre tap keeps two taps (one symbol) behind it. Without them
+        # 4 taps converge along the slowest mode of the update, over tens of
+        # thousands of symbols.
+        self.lead = (taps - 3) // 2
+        centre = 2 * self.lead + 1
 
         # equalizer state
         self.w_i = [0] * taps

@@ -192,9 +192,9 @@ def signed_lanes(lane_i, lane_q):
 
 # The testbench resets the symbol path near lane sample 3,000. From the
 # starts between 2,940 and 3,320, taken every 4 samples, the 64QAM loop of
-# seed 7 locks from 87 of 96 once the acquisition target is dropped. From
-# the others, as from about half of the seeds tried, it settles on a false
-# lock with the floor some 9 dB higher, which the testbench reports.
+# seed 7 locks from 79 of 96 once the acquisition target is dropped. From
+# the others it settles on a false lock with the floor some 16 dB higher,
+# which the testbench reports.
 RESET_CASE = dict(seed=7, modulation="qam64", timing_offset=0.4, carrier_cycles=0,
                   spur_cycles=61, spur_deg=0.5)
 

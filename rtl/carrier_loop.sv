@@ -29,7 +29,7 @@ module carrier_loop #(
   output logic [23:0] dec_freq
 );
 
-  localparam logic [15:0]        LEAD                = 16'(TAPS / 4);
+  localparam logic [15:0]        LEAD                = 16'((TAPS - 3) / 2);
   localparam logic [15:0]        ACQUISITION_LAST    = 16'd4095;
   localparam logic signed [15:0] ACQUISITION_RADIUS  = 16'sd13107;
   localparam logic signed [15:0] COS_START           = 16'sd32767;

@@ -23,7 +23,10 @@ module equalizer #(
   output logic [7:0]  symbol_cycles_max
 );
 
-  localparam int CENTRE  = 2 * (TAPS / 4) + 1;
+  // The centre tap keeps two taps (one symbol) behind it. Without them 4
+  // taps converge along the slowest mode of the update, over tens of
+  // thousands of symbols.
+  localparam int CENTRE  = 2 * ((TAPS - 3) / 2) + 1;
   localparam int HISTORY = TAPS + 4;
   localparam int SUM_WIDTH = 28;
 

@@ -986,13 +986,13 @@ module marchena_pna_tb;
 
   // The case repeats every 16,384 lane samples, which is 8,192 phase samples
   // or four frame pairs, with its phase noise and white noise frozen. Pairs at
-  // different places in that period read 2 to 6 dB apart, so the floor takes
+  // different places in that period read up to 2 dB apart, so the floor takes
   // only pairs a whole number of periods after the first settled pair, each
   // alone in its bank.
   localparam int  CASE_PERIOD_PHASE  = 8192;
 
   // A 64QAM loop left on a false lock puts this case's floor near 30 dB,
-  // against about 20 dB when it locks, and would hide the reacquisition.
+  // against about 15 dB when it locks, and would hide the reacquisition.
   localparam real LOCKED_FLOOR_DB = 25.0;
 
   // power per frame pair, averaged over bins 16 to 143 of the host bank

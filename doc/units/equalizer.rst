@@ -40,10 +40,15 @@ Packet ``n`` carries ``x[2n]`` and ``x[2n+1]``. With ``x_k = x[2n+1-k]`` and
 * ``y_i = sat((sum((t_ik x_ik) >> 10) - sum((t_qk x_qk) >> 10) + 16) >> 5)``
 * ``y_q = sat((sum((t_ik x_qk) >> 10) + sum((t_qk x_ik) >> 10) + 16) >> 5)``
 
-The centre tap ``k_c = 2 floor(TAPS/4) + 1`` starts at 1.0 and every other
-weight at 0. The update of packet ``n`` uses the error ``e`` of symbol
-``n - 2`` and the samples ``u_k = x[2n-3-k]`` of that symbol, with
-``s = 5 + MU``:
+The centre tap ``k_c = 2 floor((TAPS-3)/2) + 1`` (1, 3 and 5 for 4, 6 and 8
+taps) starts at 1.0 and every other weight at 0. It keeps two taps (one
+symbol) behind it for every tap count. Without them, the 4-tap equalizer
+converges along the slowest mode of its update, with a time constant of about
+52,000 symbols at ``MU`` = 6 on the chip's input, and the 64QAM floor after a
+reset falls for tens of thousands of symbols (section 4.4.5).
+
+The update of packet ``n`` uses the error ``e`` of symbol ``n - 2`` and the
+samples ``u_k = x[2n-3-k]`` of that symbol, with ``s = 5 + MU``:
 
 * ``w_ik += ((e_i u_ik) >> s) + ((e_q u_qk) >> s)``
 * ``w_qk += ((e_q u_ik) >> s) - ((e_i u_qk) >> s)``
@@ -149,7 +154,7 @@ after ``z_valid``.
 4.3.5 Decisions
 ~~~~~~~~~~~~~~~
 
-``y(n)`` estimates symbol ``m = n - floor(TAPS/4)``, whose on-time sample is
+``y(n)`` estimates symbol ``m = n - floor((TAPS-3)/2)``, whose on-time sample is
 ``x[2m]``. Decisions are sent for ``m >= 0`` only, with ``dec_index = m`` wrapping
 at 2**16. ``dec_freq`` is ``freq(n)``, the frequency term inside
 ``theta(n) - theta(n-1)``, in units of 2 pi / 2**24 a symbol.
@@ -171,9 +176,9 @@ With these values the model reaches a decision error level of -30 dB and no
 symbol errors after about 5,000 symbols for QPSK, 16QAM and 64QAM, at 0.25 and
 0.5 FS rms input, a carrier offset of plus and minus 1e-4 cycles a symbol, 1
 degree rms phase noise, 30 dB SNR and a 0.1 echo half a symbol late, with 6
-and 8 taps. With 4 taps that echo leaves -21 to -25 dB, which is too little
-for 64QAM. ``freq`` settles at the offset (1,678 units) with about 800 units
-rms of wander from the phase noise.
+and 8 taps. With 4 taps that echo leaves -27 to -30 dB. ``freq`` settles at
+the offset (1,678 units) with about 800 units rms of wander from the phase
+noise.
 
 4.3.7 Verification
 ~~~~~~~~~~~~~~~~~~

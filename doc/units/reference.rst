@@ -105,7 +105,7 @@ and keep it until the third cycle after the next read.
 
 The line must hold every sample from ``x[2m - 8]`` to the newest one written
 when ``r[2m - 8]`` is read, so the writer may lead the read index by at most
-255 samples. With the equalizer's lead of ``floor(TAPS/4)`` symbols, its
+255 samples. With the equalizer's lead of ``floor((TAPS-3)/2)`` symbols, its
 two-symbol queue and the loop pipelines, the lead is about 25 samples for
 ``EQ_TAPS`` = 8. Within that bound the two ports never meet on one address, and
 an assertion checks this at the macro pins.
@@ -210,16 +210,18 @@ the frame ramp and unwrap continue until the next frame begins.
 The wait follows the carrier loop, which uses its acquisition target for
 symbols 0 to 4,095 after a symbol-path reset (section 4.3.3). Phase sample
 ``k`` is centred on decision ``k/2``, which leaves the loop as symbol
-``k/2 + floor(TAPS/4)``. The last sample centred on an acquisition decision is
-therefore 8,189 with 4 taps and 8,187 with 8 taps, inside the first 8,192.
+``k/2 + floor((TAPS-3)/2)``. The last sample centred on an acquisition decision
+is therefore 8,191 with 4 taps and 8,187 with 8 taps, inside the first 8,192.
 When the loop leaves acquisition, the equalizer gain and the carrier phase
 move to the decision-directed point. The model was run at the reset gains
 with 4 taps for 16 runs of 12,288 symbols per modulation (+20 and -100 ppm,
-+1 and -1 kHz). The decision error of QPSK and 16QAM came within about 0.5 dB
-of its level at symbols 8,192 to 11,519 from 512 symbols after acquisition
-ended, and that of 64QAM from 1,024 symbols after, in the 9 runs that locked.
-The wait is the acquisition (8,192 samples) plus those 1,024 symbols (2,048
-samples) plus one frame pair (2,048 samples) of margin.
++1 and -1 kHz). Averaged over blocks of 512 symbols and over the runs, the
+decision error of every modulation came within 1 dB of its level at symbols
+8,192 to 11,519 from 1,024 symbols after acquisition ended, and within 0.5 dB
+from about 2,500 symbols after (64QAM in the 14 runs that locked). The wait
+is the acquisition (8,192 samples) plus those 1,024 symbols (2,048 samples)
+plus one frame pair (2,048 samples) of margin. The frame pairs below show
+that the rest of the fall stays inside the 1 dB limit.
 
 The frame pairs were measured in longer runs of 40,960 symbols with 30 dB
 SNR, 1 degree rms phase noise and a 0.5 degree spur at 200 kHz: 16 runs each
@@ -234,19 +236,18 @@ stimulus, so bins 16 to 511 are given as well.
 Modulation  Runs  All bins         All bins         Bins 16 to 511   Bins 16 to 511
                   wait 2,048       wait 12,288      wait 2,048       wait 12,288
 ==========  ====  ===============  ===============  ===============  ===============
-QPSK        16    +1.9 / +5.2 dB   +0.3 / +3.1 dB   +3.4 / +5.8 dB   +0.5 / +1.2 dB
-16QAM       16    +12.2 / +33.8    -1.5 / +4.0      +7.4 / +13.6     +0.3 / +1.0
-64QAM       12    +20.5 / +31.8    -1.5 / +8.4      +7.1 / +8.9      +1.3 / +5.3
+QPSK        16    +1.7 / +5.6 dB   +0.3 / +5.9 dB   +2.7 / +4.7 dB   +0.3 / +1.3 dB
+16QAM       16    +7.1 / +30.1     -0.2 / +5.5      +5.1 / +18.5     +0.7 / +1.4
+64QAM       23    +23.1 / +35.8    -2.6 / +7.5      +11.3 / +18.5    +0.6 / +1.5
 ==========  ====  ===============  ===============  ===============  ===============
 
-With 4 taps the 64QAM floor keeps falling slowly, because the equalizer
-converges under symbol errors. The eight frame pairs from sample 16,384 lie
-2.6 dB (1.7 to 3.9 dB) above the frame pairs from 40,960 to 79,871 on
-average, and against a floor taken that late the first settled pair reads
-3.9 dB high. In 20 of the 32 64QAM runs the carrier loop did
-not acquire the frequency within the 4,096 symbols and did not lock later, so
-no wait gives a floor there, and the table counts only the 12 runs that
-locked.
+In bins 16 to 511 the eight frame pairs from sample 16,384 lie within 0.4 dB
+of the frame pairs from 40,960 to 79,871 in every run that locked, so the
+floor is settled when it is taken. This holds for 64QAM only because the
+equalizer's centre tap keeps taps behind it (section 4.3.2). In 9 of the 32
+64QAM runs the carrier loop did not acquire the frequency within the 4,096
+symbols and did not lock later, so no wait gives a floor there, and the table
+counts only the 23 runs that locked.
 
 4.4.6 Schedule and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,9 +5,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-# The run is kept out of the sign-off bench while it fails, because a failing
-# bench run leaves coverage and mutants unmeasured. It reads the first
-# settled frame pair against later pairs at the same place in the case.
+# The run reads the first settled frame pair against later pairs at the same
+# place in the case.
 out=${OUT_ROOT:-build}/reacquire
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"

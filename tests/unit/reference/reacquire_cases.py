@@ -43,11 +43,11 @@ FIRST_BIN = 16
 SYMBOL_RATE = 12.5e6
 CARRIER_HZ = 1.0e3
 
-# At these gains 11 of the first 16 seeds leave 64QAM on a false lock once
-# the acquisition target is dropped, with the frequency term 10,000 units or
-# more off and the floor about 9 dB higher, which would hide the
-# reacquisition. Seed 7 is the first that locks, and a run whose frequency
-# term ends outside LOCK_WINDOW of the offset fails.
+# At these gains 4 of the first 16 seeds leave 64QAM on a false lock once
+# the acquisition target is dropped, with the frequency term 70,000 units or
+# more off and the floor about 15 dB higher, which would hide the
+# reacquisition. Seed 7 locks, and a run whose frequency term ends outside
+# LOCK_WINDOW of the offset fails.
 SEED = 7
 MODULATIONS = ("qpsk", "qam16", "qam64")
 

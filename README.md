@@ -42,7 +42,8 @@ checks passing:
 - Own checks: clk skew is 0.748 ns at slow against 0.6 ns and fails; the
   lane tables, utilization (52.5%), current density, scan shift (4 chains),
   routed layers and the four-state check pass. The 64QAM reacquisition run
-  still reads +3.85 dB against 1 dB (RTL unchanged since run 15).
+  read +3.85 dB against 1 dB in run 17 and passes at +0.02 dB on the RTL
+  since then, in which the 4-tap equalizer's centre tap has moved.
 - `make views` built and checked all 9 hand-off views from run 17's
   database, and the strict antenna deck found no marker in its GDS.
 
@@ -75,6 +76,10 @@ What changed in this round, and what it gained:
   setup went from -0.200 to -0.401 ns on the twiddle-table paths, which the
   new buffers do not touch: more ECO rounds do not converge there
   (`runs/run_17.rst`).
+- The 4-tap equalizer's centre tap keeps two taps behind it (tap 1 in place
+  of tap 3). The 64QAM floor after a symbol-path reset is then settled at the
+  12,288-sample wait, and the chip reacquisition run reads +0.02 dB against
+  +3.85 dB. It came after run 17, so no physical run has it yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -84,7 +89,7 @@ What changed in this round, and what it gained:
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (16 by the chip bench alone) | `signoff`, mutants |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model passes; 64QAM chip run +3.85 dB | `make unit`, `make reacquire` |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB) | `make unit`, `make reacquire` |
 | Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 17 |
 | Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 17 |
 | Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 17 |
@@ -128,12 +133,9 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   parents one level up (0.455 ns at the clock tree), which made setup at
   global route -0.337 ns against -0.153: the late FFT datapath registers
   need their late clock until their input paths are shorter.
-- The 64QAM chip reacquisition run reads +3.85 dB (run 17, as in run 15).
-  At the reset gains the 64QAM floor keeps falling for about 30,000 samples
-  after the wait, and the carrier loop failed to lock in 20 of 32 model runs.
-  The run stands outside the sign-off bench (`make reacquire`, part of the
-  own checks), where a failing run would leave coverage and mutants
-  unmeasured.
+- At the reset gains the carrier loop does not acquire 64QAM in 9 of 32
+  model runs (section 4.4.5 of the specification). It then stays on a false
+  lock, with the floor about 15 dB higher, until the next reset.
 - Mutants: the chip bench alone catches 26 of 30 and 16 of 20 in control,
   which binds at a release. The extra chip-level bench in `tests/unit/chip`
   adds two control catches. Four survivors change no output (their reasons
@@ -145,8 +147,9 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells; they took over an hour on this die in run 8.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
-  error of -21 to -25 dB in the model on a channel with an echo of 0.1 half a
-  symbol late, which is too little for 64QAM there (specification section 10).
+  error of -27 to -30 dB in the model on a channel with an echo of 0.1 half a
+  symbol late, against about -30 dB with 6 or 8 taps (specification
+  section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
   in a full run. The CI service's last run (commit 4b0f5fc) passed in
   1,644 s (27 minutes), over the 20 minutes aimed at; most of it is the
@@ -191,7 +194,7 @@ above Metal5 (0 of 101,131 nets in run 15). The check was tried again in run
 | `make bench` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make unit` | unit benches and the core stream comparison with the model |
 | `make xcheck` | four-state reset check in Icarus |
-| `make reacquire` | the 64QAM reacquisition run of the chip testbench (open, fails) |
+| `make reacquire` | the 64QAM reacquisition run of the chip testbench |
 | `make place` | synthesis, floorplan and placement with their gates |
 | `make early` | `signoff run --early` on the placed database (after `make place`) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
