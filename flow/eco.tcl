@@ -68,6 +68,11 @@ start_global_routes
 # tree's test clock was moved up the core tree in the clock tree stage.
 source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
 
+# Early subtrees of the core tree are made later ahead of both modes' hold
+# repair. The target leaves 0.1 ns of the skew limit for the routes that
+# follow, and a lifted subtree stays 0.2 ns clear of the tail.
+lift_early_clocks clkbuf_0_core_clk 0.5 0.2 16 u_core.u_clock_reset.u_sclk_mux.u_cell
+
 # ===========================================================================
 # Shift mode: hold
 # ===========================================================================
@@ -128,6 +133,61 @@ refresh_global_routes
 # SRAM outputs within 10% of their 64 fF limit. Long nets are repaired at
 # global route (grt_repair.tcl), where their detours first show.
 drive_sram_outputs 57.6e-15
+refresh_global_routes
+
+# Delay cells that the hold repair at global route put on paths now short of
+# setup are made shorter where the extracted design no longer needs them. In
+# run 17 three dlygate4sd3_1 (2.15 ns at slow) sat on the twiddle-table path
+# that missed setup by 0.151 ns, while the hold slack through each of them
+# was 0.56 ns or more at the fast corner. A cell keeps the shortest of the
+# smaller sizes that leaves its hold slack at both corners above the margin,
+# which also covers shift mode, whose clk hold uncertainty and derates are
+# the same. The lane delay cells are left alone.
+proc trim_hold_cells {setup_limit hold_margin} {
+  set sizes {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_dlygate4sd* [[$inst getMaster] getName]]
+        || [string match lane_delay_* $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/X]
+    if {![llength $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup_limit} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+
+  set trimmed 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate slack inst
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set cell [get_cells $name]
+    set pin [get_pins $name/X]
+    set kept $master
+    foreach size [lrange $sizes 0 [expr {[lsearch -exact $sizes $master] - 1}]] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        set kept $size
+        break
+      }
+    }
+    if {$kept eq $master} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    puts [format "eco: %s %s -> %s, setup %.3f -> %.3f ns, hold %.3f ns" $name $master $kept \
+      $slack [get_property $pin slack_max] [get_property $pin slack_min]]
+    incr trimmed
+  }
+  puts "eco: [llength $candidates] delay cells on paths within $setup_limit ns of setup, $trimmed made shorter"
+}
+trim_hold_cells 0.3 [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
 refresh_global_routes
 
 # Slew and load keep 10% from their limits, for what the incremental route
