@@ -190,62 +190,16 @@ proc trim_hold_cells {setup_limit hold_margin} {
 trim_hold_cells 0.3 [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
 refresh_global_routes
 
-# Slew and load keep 10% from their limits, for what the incremental route
-# adds to the new nets
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN)  10
-repair_design_helper
-
-# The setup repair held -2.470 ns from its 100th move on and stopped with
-# GRT-0703 at the 580th, with and without gate cloning (run 15's fourth and
-# fifth starts), so it is held to 400 moves.
-repair_timing_helper -setup -max_iterations 400
-repair_timing_helper -hold
-
-# repair_timing can leave hold misses that it does not mend (RSZ-0064): in
-# the run 9 test, the scan inputs' first flip-flops at -0.98 ns. Delay cells
-# go in front of each such pin until its hold slack reaches the margin, as
-# long as its setup slack stays positive.
-proc mend_hold {margin} {
-  set mended 0
-  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set count 0
-    while {[get_property $pin slack_min] < $margin && $count < 8} {
-      if {[get_property $pin slack_max] < 1.0} {
-        break
-      }
-      set cell "hold_mend_$::hold_mend_count"
-      incr ::hold_mend_count
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $cell -net_name ${cell}_net
-      incr count
-    }
-    puts [format "eco: hold at %s %.3f ns after %d delay cells" $name [get_property $pin slack_min] $count]
-    incr mended $count
-  }
-  puts "eco: $mended delay cells for hold"
-}
-set ::hold_mend_count 0
-mend_hold $::env(HOLD_SLACK_MARGIN)
-
-# A second round catches what the first round's new buffers left
-repair_design_helper
-
 # repair_design judges each net on its placement estimate, so a routed net
 # that detours far beyond it keeps its slew or load miss: in runs 16 and 17 a
 # two-pin net from a nand3_1 ran 370 um apart but carried 0.33 pF across the
 # lower FFT SRAM pair (4.39 ns of slew against 2.51), and repair_design found
 # the same 8 slew misses before and after each of its passes. Each net that
-# still misses on its extracted parasitics gets a strong buffer beside its
-# driver, which then drives the routed length.
+# misses on its extracted parasitics gets a strong buffer beside its driver,
+# which then drives the routed length. This comes ahead of the timing repair:
+# in run 18 one xor2_1 drove 0.52 pF (6.7 ns of slew) into the FFT
+# datapath's half_sum[8], which set setup at -3.44 ns, and the setup repair
+# stalled at -0.67 ns before it ever reached this step.
 proc violating_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 3
@@ -297,6 +251,57 @@ proc mend_slew {} {
 }
 set ::slew_mend_count 0
 mend_slew
+refresh_global_routes
+
+# Slew and load keep 10% from their limits, for what the incremental route
+# adds to the new nets
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN)  10
+repair_design_helper
+
+# The setup repair held -2.470 ns from its 100th move on and stopped with
+# GRT-0703 at the 580th, with and without gate cloning (run 15's fourth and
+# fifth starts), so it is held to 400 moves.
+repair_timing_helper -setup -max_iterations 400
+repair_timing_helper -hold
+
+# repair_timing can leave hold misses that it does not mend (RSZ-0064): in
+# the run 9 test, the scan inputs' first flip-flops at -0.98 ns. Delay cells
+# go in front of each such pin until its hold slack reaches the margin, as
+# long as its setup slack stays positive.
+proc mend_hold {margin} {
+  set mended 0
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set count 0
+    while {[get_property $pin slack_min] < $margin && $count < 8} {
+      if {[get_property $pin slack_max] < 1.0} {
+        break
+      }
+      set cell "hold_mend_$::hold_mend_count"
+      incr ::hold_mend_count
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $cell -net_name ${cell}_net
+      incr count
+    }
+    puts [format "eco: hold at %s %.3f ns after %d delay cells" $name [get_property $pin slack_min] $count]
+    incr mended $count
+  }
+  puts "eco: $mended delay cells for hold"
+}
+set ::hold_mend_count 0
+mend_hold $::env(HOLD_SLACK_MARGIN)
+
+# A second round catches what the first round's new buffers left
+repair_design_helper
+
 report_slack "func after"
 
 # Only new, resized or moved cells may move in legalization: cells that the

@@ -40,6 +40,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 15     9652c71  4     GDS, sign-off    -3.76     n/a        0.035      0         0/0    52.8%
 16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/0    52.5%
 17     21548c1  4     GDS, sign-off    -0.15     n/a        0.030      0         0/0    52.5%
+18     a256e78  4     ECO, failed      -3.44     n/a        -0.316     0         0/n/a  n/a
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -73,6 +74,12 @@ round; its GDS was streamed twice (its record says why).
 Run 17 is ``make signoff`` from a clean clone of commit 21548c1 with an
 empty build folder, every stage at 12 threads, with two ECO rounds; its
 record also holds a clock-tree trial and a third ECO round in work trees.
+Run 18 is ``make signoff`` from a clean clone of commit a256e78, with the
+equalizer change, at 12 threads; its first ECO round stopped with an error
+in the setup repair, so it has no GDS. Its WNS is the routed database's on
+the ECO's own extraction before the ECO, and its hold is the shift mode's
+before the ECO's hold repair. Its record also holds two ECO trials on run
+17's database and one on its own.
 
 2 Records
 =========
@@ -94,3 +101,4 @@ record also holds a clock-tree trial and a third ECO round in work trees.
 .. include:: run_15.rst
 .. include:: run_16.rst
 .. include:: run_17.rst
+.. include:: run_18.rst

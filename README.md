@@ -21,7 +21,8 @@ west side and the host pads on the east.
 
 The design is **not signed off**, and no release is tagged.
 
-Run 17 (`runs/run_17.rst`) is `make signoff FLOW_THREADS=12 THREADS=12`
+Run 17 (`runs/run_17.rst`) is the best routed database and the source of
+every layout figure below. It is `make signoff FLOW_THREADS=12 THREADS=12`
 from a clean clone of commit 21548c1 with an empty build folder: synthesis
 to GDS in 2 h 19 min, every stage at 12 threads, then `signoff run
 --record` (12 cores) and the own checks. It ended `SIGNOFF FAIL` with 24
@@ -42,44 +43,40 @@ checks passing:
 - Own checks: clk skew is 0.748 ns at slow against 0.6 ns and fails; the
   lane tables, utilization (52.5%), current density, scan shift (4 chains),
   routed layers and the four-state check pass. The 64QAM reacquisition run
-  read +3.85 dB against 1 dB in run 17 and passes at +0.02 dB on the RTL
-  since then, in which the 4-tap equalizer's centre tap has moved.
+  read +3.85 dB against 1 dB.
 - `make views` built and checked all 9 hand-off views from run 17's
   database, and the strict antenna deck found no marker in its GDS.
 
-The setup miss and the skew have one cause (`runs/run_17.rst`): the tree
-builder hung leaf buffers on both sides of the lower FFT SRAM pair from one
-parent, so 24 leaf buffers see over 0.5 ns of input slew and their
-registers come up to 0.45 ns after the median. Hold repair then put delay
-cells in front of those registers, and they lengthen the failing setup path
-by 2.15 ns.
+Run 18 (`runs/run_18.rst`) is `make signoff` at 12 threads from a clean
+clone of commit a256e78, with the equalizer change below. It stopped in its
+first ECO round: the routed database entered the ECO at -3.44 ns, set by one
+`xor2_1` that drives 0.52 pF of routed wire, and the setup repair held
+-0.672 ns and then stopped with `GRT-0703`. It has no GDS. Its sign-off run
+found no final database, and of its checks bench, coverage, mutants, design
+and size passed.
 
 The table gives run 17's figures unless the row says otherwise.
 `runs/signoff.csv` is from run 17's `--record` run, and the lane table,
 pinout and pointer-path figures in `doc/` come from run 17's database.
 
-What changed in this round, and what it gained:
+What changed after run 17, and what it gained:
 
-- The ECO runs two rounds. The second entered at -0.257 ns setup on
-  extracted parasitics from the first round's routes and left the database
-  at -0.151 ns at sign-off (one round: -0.194 ns, run 16). Hold went from
-  -0.030 ns to +0.030 ns.
-- Antenna repair and detailed routing alternate up to three times in each
-  ECO round: the antenna check passes (run 16: one net at ratio 222).
-- `make signoff` pins the sign-off command's cores to `THREADS` and records
-  its figures in `runs/signoff.csv`.
-- The ECO buffers each net that still misses its slew or load limit on
-  extracted parasitics, which `repair_design` does not repair since it
-  judges nets on their placement estimates. It came after run 17 and was
-  tried in a third ECO round on run 17's database only. There it removed
-  the two long nets' slew and load misses (two pins stay 3 ps over), while
-  setup went from -0.200 to -0.401 ns on the twiddle-table paths, which the
-  new buffers do not touch: more ECO rounds do not converge there
-  (`runs/run_17.rst`).
 - The 4-tap equalizer's centre tap keeps two taps behind it (tap 1 in place
-  of tap 3). The 64QAM floor after a symbol-path reset is then settled at the
-  12,288-sample wait, and the chip reacquisition run reads +0.02 dB against
-  +3.85 dB. It came after run 17, so no physical run has it yet.
+  of tap 3). The equalizer had converged along the slowest mode of its
+  update, so the 64QAM floor after a symbol-path reset was still falling at
+  the 12,288-sample wait. The chip reacquisition run now reads +0.02 dB
+  against +3.85 dB, and the sign-off bench, coverage and mutant checks pass
+  on the new RTL. Run 18 is the only layout with it, and it has no GDS.
+- The ECO makes the early subtrees of the core tree later on extracted
+  parasitics, since the FFT datapath tail cannot come earlier. In a third
+  ECO round on run 17's database it took the skew from 0.797 to 0.674 ns on
+  the ECO's extraction (the sign-off extraction read 0.748 ns before).
+- The ECO shortens hold delay cells on paths within 0.3 ns of setup where
+  hold keeps 0.15 ns. On run 17's database it shortened all 11, and setup
+  went from -0.383 to -0.327 ns on the ECO's extraction, because the next
+  paths carry no delay cell.
+- The ECO buffers nets over their slew or load limit on extracted
+  parasitics, now ahead of its timing repair (run 18's -3.44 ns net).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -89,7 +86,7 @@ What changed in this round, and what it gained:
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (16 by the chip bench alone) | `signoff`, mutants |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB) | `make unit`, `make reacquire` |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB) on the RTL of commit 55fbb44; run 17's RTL read +3.85 dB | `make unit`, `make reacquire` |
 | Gate simulation, synthesized and final netlists | every run passes | passes | `signoff`, gatesim, run 17 |
 | Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 17 |
 | Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 17 |
@@ -120,8 +117,13 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   put in front of registers whose clock leaf is late; the slew misses are on
   two nets routed across the lower FFT SRAM pair.
 - The routed database enters the ECO at -0.917 ns against the -0.43 ns
-  target. The repair at global route works on the worst tenth of its failing
-  endpoints only, and the ECO still strengthens 249 SRAM input drivers.
+  target (run 18: -3.44 ns, on one net of 0.52 pF from an `xor2_1`). The
+  repair at global route works on the worst tenth of its failing endpoints
+  only and judges nets on their global routes, and the ECO still
+  strengthens 249 SRAM input drivers.
+- The ECO's setup repair can stop with `GRT-0703` when it starts far from
+  closure (runs 15 and 18). No ECO round has run to its end from a database
+  that entered below -3 ns.
 - The core tree's skew misses 0.6 ns at the slow corner: 0.748 ns in run 17
   (0.527 ns at the clock tree with placement parasitics), run 15 0.912,
   run 13 0.620. The earliest sink is the window SRAM's clock pin (2.515 ns)
@@ -132,7 +134,11 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   tree (0.527 to 0.509 ns at the clock tree), and another gave them new
   parents one level up (0.455 ns at the clock tree), which made setup at
   global route -0.337 ns against -0.153: the late FFT datapath registers
-  need their late clock until their input paths are shorter.
+  need their late clock until their input paths are shorter. The ECO now
+  makes the early subtrees later instead (0.797 to 0.674 ns on run 17's
+  database on the ECO's extraction). It has not yet been through a full
+  run, and it lowered hold at the fast corner from +0.022 to +0.008 ns in
+  that trial.
 - At the reset gains the carrier loop does not acquire 64QAM in 9 of 32
   model runs (section 4.4.5 of the specification). It then stays on a false
   lock, with the floor about 15 dB higher, until the next reset.
