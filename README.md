@@ -121,9 +121,10 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   repair at global route works on the worst tenth of its failing endpoints
   only and judges nets on their global routes, and the ECO still
   strengthens 249 SRAM input drivers.
-- The ECO's setup repair can stop with `GRT-0703` when it starts far from
-  closure (runs 15 and 18). No ECO round has run to its end from a database
-  that entered below -3 ns.
+- The ECO's setup repair stopped with `GRT-0703` in runs 15 and 18, each
+  time after it had made no progress for many moves (run 15 from its 100th
+  to its 580th, run 18 from its 270th to its 340th), and the round ends
+  there.
 - The core tree's skew misses 0.6 ns at the slow corner: 0.748 ns in run 17
   (0.527 ns at the clock tree with placement parasitics), run 15 0.912,
   run 13 0.620. The earliest sink is the window SRAM's clock pin (2.515 ns)
