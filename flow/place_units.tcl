@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_units.tcl   SPI unit moved to its planned area
+# place_units.tcl   SPI unit and twiddle table moved to their areas
 # ---------------------------------------------------------------------------
 
 # Global placement scores a net by its bounding box, which does not see the
@@ -156,6 +156,25 @@ lappend held {*}[move_unit $block spi [list \
   u_core.u_clock_reset.u_sclk_mux.*
   u_core.u_clock_reset.u_cs_sync.*
   u_core.u_clock_reset.spi_enable*
+}]
+
+# ===========================================================================
+# FFT twiddle table south of the lower FFT SRAM pair
+# ===========================================================================
+
+# Left to global placement, the twiddle index sat in the channel with the
+# FFT control and the table registers south of the lower SRAM pair, with the
+# decode between them: in run 18 the path from twiddle_index[0] to
+# table_cos[4] crossed the pair twice through four wires of 0.16 to 0.42 pF.
+# The index, the table registers and their decode are held together beside
+# the datapath (setup at global route before its repair -3.08 -> -1.26 ns).
+lappend held {*}[move_unit $block twiddle [list \
+  1800.0 [expr {[lindex $lower 1] - $halo - 160.0}] \
+  2150.0 [expr {[lindex $lower 1] - $halo - 10.0}]] {
+  u_core.u_spectral_avg.u_fft_control.twiddle_index*
+  u_core.u_spectral_avg.u_fft_datapath.table_*
+  u_core.u_spectral_avg.u_fft_datapath.sin_magnitude*
+  u_core.u_spectral_avg.u_fft_datapath.octant_swap*
 }]
 
 # ===========================================================================

@@ -222,6 +222,45 @@ The CI steps after placement ran on run 18's placed database in its clone:
 (3 of 3), ``make check-floorplan`` met the floorplan and scan targets (4
 chains of 2,076 flip-flops), and ``make scan`` passed 4 of 4 chains.
 
+Twiddle table beside the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 18's routed database the twiddle index sat in the channel with the
+FFT control, most table registers south of the lower FFT SRAM pair, and
+the decode between them: the path to ``table_cos[4]`` ran from
+``twiddle_index[0]`` at y = 2,121 um to ``_281188_`` at y = 2,041, a repeater
+at x = 1,226 um round the west end of the pair, ``place38686`` at y = 1,727
+south of it and ``_282241_`` at y = 2,049 in the channel again. A trial from
+run 18's floorplan in a work tree at 12 threads holds the twiddle index,
+the table registers and the decode logic that feeds them in a box south of
+the pair, beside the datapath (``flow/place_units.tcl``), and places the rest
+again around them. It was judged at global routing:
+
+.. code-block:: text
+
+   FLW-0027 Unit twiddle: 105 registers and 1180 cells of logic moved into (1800 1577) (2150 1727) um.
+
+                              run 17     run 18     trial
+   placement wns, tns         -0.22      -0.68      -0.22   -1.57
+   clock tree wns             -0.07      -0.10      -0.07
+   clk skew at the tree       0.527      0.556      0.504 ns (placement parasitics)
+   global route wire          5.94 m     5.96 m     5.87 m
+   setup before its repair    -0.951     -3.080     -1.262 ns (228 endpoints)
+   setup after its repair     -0.153     -0.205     -0.128 ns (worst: carrier loop multiplier)
+   hold after its repair      -0.059     +0.036     +0.051 ns (136 hold buffers; run 18: 12)
+   global route overflow      0          0          0
+   global route step          26.5 min   33 min     66 min
+
+Setup at global routing is the best of the three runs, and the worst path
+after the repair is no longer in the FFT block. The timing repair, however,
+took 58 minutes against 26 in run 18, since the scan inputs of the FFT
+datapath's ``ram_word`` registers held its hold pass at -0.270 ns from its
+110th to at least its 200th iteration, and it put in 136 hold buffers
+against 12.
+
+The box is kept in the flow for the next full run. It was not routed in
+detail, so it gives no figure before the ECO.
+
 Outcome
 ~~~~~~~
 
@@ -230,8 +269,8 @@ that the ECO cannot close from where the flow now leaves the FFT twiddle
 table: its control and table registers sit on clock leaves 0.72 ns apart,
 with the decode logic spread between them, and the setup repair stops with
 ``GRT-0703`` before it ends, which no other ECO step can follow. That path
-needs its fix at placement or in the clock tree (the twiddle logic placed
-with the table registers, or their leaves brought together) before the next
-full run. The equalizer change, the tree lift and the shorter delay cells
-are in the flow for it. What was not run: the routing, GDS, sign-off layout
+needs its fix at placement, and the twiddle box above is the one judged at
+global routing. The equalizer change, the tree lift, the shorter delay
+cells, the slew buffering ahead of the repair and the twiddle box are in
+the flow for the next full run. What was not run: the routing, GDS, sign-off layout
 checks and own checks of a layout with the new RTL.

@@ -77,6 +77,12 @@ What changed after run 17, and what it gained:
   paths carry no delay cell.
 - The ECO buffers nets over their slew or load limit on extracted
   parasitics, now ahead of its timing repair (run 18's -3.44 ns net).
+- The FFT twiddle index, the table registers and their decode are held
+  together south of the lower FFT SRAM pair at placement. In a trial from
+  run 18's floorplan, setup at global routing read -1.262 ns before its
+  repair and -0.128 ns after it (run 18: -3.080 and -0.205), with hold met,
+  but the hold repair there took 58 minutes and 136 buffers. Like the two
+  ECO steps above, it has not been through a full run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
