@@ -258,7 +258,10 @@ datapath's ``ram_word`` registers held its hold pass at -0.270 ns from its
 110th to at least its 200th iteration, and it put in 136 hold buffers
 against 12.
 
-The box is kept in the flow for the next full run. It was not routed in
+The CI steps after placement pass on the trial's placed database as well
+(early: sdc, constrained and exceptions; floorplan and scan targets; scan
+shift through 4 of 4 chains). The box is kept in the flow for the next full
+run. It was not routed in
 detail, so it gives no figure before the ECO.
 
 Outcome
