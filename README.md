@@ -164,10 +164,11 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   symbol late, against about -30 dB with 6 or 8 taps (specification
   section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. The CI service's last run (commit 4b0f5fc) passed in
-  1,644 s (27 minutes), over the 20 minutes aimed at; most of it is the
-  chip's synthesis and placement (15 minutes at 12 threads in run 17) and
-  the sign-off command's bench, coverage and mutant checks.
+  in a full run. `.ci/run` from a clean clone of commit bd09584 with an empty
+  home folder passed all 7 steps in 1,446 s (24 minutes) on this machine,
+  over the 20 minutes aimed at: the flow to global placement took 819 s, the
+  sign-off command's bench, coverage and mutant checks 263 s, the unit tests
+  192 s and the scan-shift simulation 120 s.
 
 ## Layout of the repository
 
