@@ -261,8 +261,10 @@ repair_design_helper
 
 # The setup repair held -2.470 ns from its 100th move on and stopped with
 # GRT-0703 at the 580th, with and without gate cloning (run 15's fourth and
-# fifth starts), so it is held to 400 moves.
-repair_timing_helper -setup -max_iterations 400
+# fifth starts); in run 18 it held -0.672 ns from its 150th move and stopped
+# with GRT-0703 at the 340th (the 377th in a trial on run 18's database). No
+# run gained after its 150th move, so it is held to 250 moves.
+repair_timing_helper -setup -max_iterations 250
 repair_timing_helper -hold
 
 # repair_timing can leave hold misses that it does not mend (RSZ-0064): in
