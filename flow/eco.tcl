@@ -25,33 +25,9 @@ proc report_slack {label} {
   report_worst_slack -min -digits 3
 }
 
-# Placement before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# Pins of each signal net before the edits. A repair can reconnect pins of
-# cells that it neither moves nor resizes (pin swaps on commutative inputs,
-# loads taken over from a removed buffer); their nets must be routed again
-# too. In run 15 one such net kept a route that ended on the pin it had left
-# (net48419: open in parasitics and in two pieces at LVS).
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+# Placement and net pins before the edits (eco_route.tcl)
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl
+eco_snapshot
 
 # Nets that the repairs change are estimated from placement: estimates from
 # the global routes of the routed database stopped repair_design (RSZ-0074 on
@@ -200,57 +176,8 @@ refresh_global_routes
 # in run 18 one xor2_1 drove 0.52 pF (6.7 ns of slew) into the FFT
 # datapath's half_sum[8], which set setup at -3.44 ns, and the setup repair
 # stalled at -0.67 ns before it ever reached this step.
-proc violating_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 3
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return [lsort -unique $pins]
-}
-proc mend_slew {} {
-  set nets [dict create]
-  foreach name [violating_pins] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} {
-      utl::error FLW 41 "mend_slew: no pin $name"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set nets [get_full_name $net] $net
-    }
-  }
-  set mended 0
-  dict for {name net} $nets {
-    set dbnet [sta::sta_to_db_net $net]
-    if {[$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]]} {
-      continue
-    }
-    set driver [$dbnet getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    if {![llength $loads]} {
-      continue
-    }
-    set box [$driver getBBox]
-    set cell "slew_mend_$::slew_mend_count"
-    incr ::slew_mend_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name $cell -net_name ${cell}_net
-    puts "eco: $name from [[$driver getInst] getName] ([llength $loads] loads) now driven by $cell"
-    incr mended
-  }
-  puts "eco: $mended nets over their slew or load limit on extracted parasitics buffered"
-}
-set ::slew_mend_count 0
-mend_slew
+source $::env(PROJECT_ROOT)/flow/eco_mend.tcl
+mend_slew slew_mend
 refresh_global_routes
 
 # Slew and load keep 10% from their limits, for what the incremental route
@@ -306,83 +233,6 @@ repair_design_helper
 
 report_slack "func after"
 
-# Only new, resized or moved cells may move in legalization: cells that the
-# repairs left alone are locked around it, so that their routes stay (in run
-# 10 the legalizer nudged unchanged cells as well, and 3,809 nets were routed
-# again)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $locked] unchanged cells held in legalization"
-global_connect
-
-# Wires of every net on a new, moved or resized instance are rebuilt
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
-    }
-  }
-}
-set reconnected 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-    incr reconnected
-  }
-}
-puts "eco: $reconnected of them with pins that changed"
-foreach net $::eco_rewired_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-puts "eco: $changed nets to route again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-# Rerouted nets can break the antenna rule again after a repair: run 16's
-# single repair left net43501 at a ratio of 222 against 200. The repair and
-# the router alternate until no violation is left, three times at most.
-for {set pass 1} {$pass <= 3} {incr pass} {
-  if {![repair_antennas]} {
-    break
-  }
-  puts "eco: antenna repair pass $pass"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-}
-check_antennas
-
-# Every changed net must have come out of the detailed router with a wire
-source $::env(PROJECT_ROOT)/flow/unrouted.tcl
-route_unrouted_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-source $::env(PROJECT_ROOT)/flow/check_supply.tcl
+eco_route_changes $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -23,9 +23,11 @@ set parasitics $::env(PARASITICS)
 #                 cells            pads                  SRAMs            extraction
 set views(slow) {slow_1p08V_125C  slow_1p08V_3p0V_125C  slow_1p08V_125C  slow_1p08V_125C}
 set views(fast) {fast_1p32V_m40C  fast_1p32V_3p6V_m40C  fast_1p32V_m55C  fast_1p32V_m40C}
+# The typical corner serves the clock slew limit, which sign-off holds there
+set views(typ)  {typ_1p20V_25C    typ_1p2V_3p3V_25C     typ_1p20V_25C    typ_1p20V_25C}
 
 if {![info exists views($corner)]} {
-  cannot_run "corner '$corner' is neither slow nor fast"
+  cannot_run "corner '$corner' is not slow, fast or typ"
 }
 lassign $views($corner) cell_view pad_view sram_view extraction_corner
 
