@@ -236,9 +236,9 @@ foreach entry $clock_pins {
 puts "eco_final: $moved of [llength $clock_pins] clock pins moved to a nearer leaf"
 
 # Core tree skew: a leaf of the core tree whose registers all arrive more
-# than FINAL_SKEW_TARGET before the tree's latest sink gets one buffer ahead
-# of its leaf buffer (lift_buffer, eco_clock.tcl), where the registers' hold
-# keeps FINAL_SKEW_HOLD_GUARD. The rounds lift only subtrees of 16 sinks or
+# than FINAL_SKEW_TARGET before the tree's latest sink gets buffers ahead of
+# its leaf buffer (lift_buffer, eco_clock.tcl) until they no longer do, where
+# the registers' hold keeps FINAL_SKEW_HOLD_GUARD. The rounds lift only subtrees of 16 sinks or
 # more: in run 19 the tree's four earliest registers (2.722 ns against
 # 3.348 ns at the slow corner) sat on one leaf of four, and the skew missed
 # 0.6 ns by 0.026 ns.
@@ -306,15 +306,22 @@ dict for {leaf pins} $core_leaves {
     puts [format "eco_final: leaf %s (%d registers, latest %.3f ns) left: hold slack %.3f ns" $leaf [llength $pins] $last $hold]
     continue
   }
-  set input [$inst findITerm A]
-  set box [$input getBBox]
-  lift_buffer [sta::find_pin "$leaf/A"] [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set now 0
-  foreach pin $pins {
-    set now [expr {max($now, [get_property $pin arrival_max_rise])}]
+  # One buffer ahead of a leaf adds only about 0.045 ns (run 19's trial),
+  # so up to three go in, each ahead of the last
+  set box [[$inst findITerm A] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set now $last
+  set count 0
+  while {$count < 3 && $latest - $now > $::env(FINAL_SKEW_TARGET)} {
+    lift_buffer [sta::find_pin "$leaf/A"] $location
+    incr count
+    set now 0
+    foreach pin $pins {
+      set now [expr {max($now, [get_property $pin arrival_max_rise])}]
+    }
   }
-  puts [format "eco_final: leaf %s (%d registers) %.3f -> %.3f ns behind one buffer, hold slack was %.3f ns" \
-    $leaf [llength $pins] $last $now $hold]
+  puts [format "eco_final: leaf %s (%d registers) %.3f -> %.3f ns behind %d buffers, hold slack was %.3f ns" \
+    $leaf [llength $pins] $last $now $count $hold]
   incr lifted
 }
 lassign [sink_range $core_sinks] first latest
