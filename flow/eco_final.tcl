@@ -106,6 +106,18 @@ foreach entry [read_misses $::env(RESULTS_DIR)/5_5_misses_fast.txt hold] {
 # Clock pins from the typical corner's own session
 set clock_pins [read_misses $::env(RESULTS_DIR)/5_5_misses_typ.txt clock]
 
+# Hold of every endpoint within 0.3 ns, kept to compare after the edits
+proc hold_slacks {limit} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+set hold_before [hold_slacks 0.3]
+puts "eco_final: [dict size $hold_before] endpoints within 0.3 ns of hold before the edits"
+
 # ===========================================================================
 # Edits
 # ===========================================================================
@@ -129,13 +141,13 @@ dict for {name net} $setup_nets {
 }
 puts "eco_final: $buffered nets on setup misses buffered"
 
-set count 0
+set ::final_hold_count 0
 foreach entry $hold_pins {
   lassign $entry name slack
   set pin [sta::find_pin $name]
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  set cell "final_hold_$count"
-  incr count
+  set cell "final_hold_$::final_hold_count"
+  incr ::final_hold_count
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name $cell -net_name ${cell}_net
@@ -236,9 +248,9 @@ foreach entry $clock_pins {
 puts "eco_final: $moved of [llength $clock_pins] clock pins moved to a nearer leaf"
 
 # Core tree skew: a leaf of the core tree whose registers all arrive more
-# than FINAL_SKEW_TARGET before the tree's latest sink gets buffers ahead of
-# its leaf buffer (lift_buffer, eco_clock.tcl) until they no longer do, where
-# the registers' hold keeps FINAL_SKEW_HOLD_GUARD. The rounds lift only subtrees of 16 sinks or
+# than FINAL_SKEW_TARGET before the tree's latest sink gets buffers behind
+# its leaf buffer until they no longer do, where the registers' hold keeps
+# FINAL_SKEW_HOLD_GUARD. The rounds lift only subtrees of 16 sinks or
 # more: in run 19 the tree's four earliest registers (2.722 ns against
 # 3.348 ns at the slow corner) sat on one leaf of four, and the skew missed
 # 0.6 ns by 0.026 ns.
@@ -306,14 +318,23 @@ dict for {leaf pins} $core_leaves {
     puts [format "eco_final: leaf %s (%d registers, latest %.3f ns) left: hold slack %.3f ns" $leaf [llength $pins] $last $hold]
     continue
   }
-  # One buffer ahead of a leaf adds only about 0.045 ns (run 19's trial),
-  # so up to three go in, each ahead of the last
-  set box [[$inst findITerm A] getBBox]
+  # The buffers go behind the leaf buffer, between it and its registers,
+  # so that the net that feeds the leaf keeps its pins and its route: in the
+  # first trial on run 19's database a buffer ahead of the leaf had that net
+  # routed again, the other leaves on it came 0.23 ns earlier, and a
+  # register that they clock missed hold by 0.050 ns at the fast corner.
+  # Up to three go in, each behind the last.
+  set box [[$inst findITerm X] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   set now $last
   set count 0
   while {$count < 3 && $latest - $now > $::env(FINAL_SKEW_TARGET)} {
-    lift_buffer [sta::find_pin "$leaf/A"] $location
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+                  -buffer_name final_clock_lift -net_name final_clock_lift_net]
+    set lift [sta::sta_to_db_inst $buffer]
+    foreach term {A X} {
+      [[$lift findITerm $term] getNet] setSigType CLOCK
+    }
     incr count
     set now 0
     foreach pin $pins {
@@ -326,6 +347,46 @@ dict for {leaf pins} $core_leaves {
 }
 lassign [sink_range $core_sinks] first latest
 puts [format "eco_final: %d leaves lifted, core tree now %.3f to %.3f ns, skew %.3f ns" $lifted $first $latest [expr {$latest - $first}]]
+
+# Hold that the edits made worse: a setup stage made faster speeds up the
+# short paths through it as well, and a lifted leaf or a moved clock pin
+# captures later. In the trial on run 19's database the buffered xor2_1 took
+# fft_write_data[48] to -0.050 ns at the fast corner, while this session read
+# -0.027 ns. Each endpoint that lost hold and is under FINAL_HOLD_KEEP gets
+# single buffers in front of it until it is back at its slack before the
+# edits or at FINAL_HOLD_KEEP, four at most, where its setup keeps
+# FINAL_HOLD_SETUP_GUARD.
+set hold_after [hold_slacks $::env(FINAL_HOLD_KEEP)]
+set mended 0
+dict for {name slack} $hold_after {
+  set before 0.3
+  if {[dict exists $hold_before $name]} {
+    set before [dict get $hold_before $name]
+  }
+  if {$slack >= $before - 0.005} {
+    continue
+  }
+  set target [expr {min($before, $::env(FINAL_HOLD_KEEP))}]
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    utl::error FLW 55 "eco_final: no pin $name"
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set count 0
+  while {$count < 4 && [get_property $pin slack_min] < $target
+         && [get_property $pin slack_max] > $::env(FINAL_HOLD_SETUP_GUARD)} {
+    set cell "final_hold_$::final_hold_count"
+    incr ::final_hold_count
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] -location $location \
+      -buffer_name $cell -net_name ${cell}_net
+    incr count
+  }
+  puts [format "eco_final: hold at %s %.3f -> %.3f ns by the edits, %.3f ns after %d buffers (setup %.3f ns)" \
+    $name $before $slack [get_property $pin slack_min] $count [get_property $pin slack_max]]
+  incr mended $count
+}
+puts "eco_final: $mended buffers for hold that the edits lowered"
 
 report_slack "after (placement estimates on changed nets)"
 

@@ -41,6 +41,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 16     cad4c65  4     GDS, sign-off    -0.19     n/a        -0.030     0         0/0    52.5%
 17     21548c1  4     GDS, sign-off    -0.15     n/a        0.030      0         0/0    52.5%
 18     a256e78  4     ECO, failed      -3.44     n/a        -0.316     0         0/n/a  n/a
+19     1d863fe  4     GDS, sign-off    -0.09     -0.27      -0.003     0         0/0    52.4%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -80,6 +81,9 @@ in the setup repair, so it has no GDS. Its WNS is the routed database's on
 the ECO's own extraction before the ECO, and its hold is the shift mode's
 before the ECO's hold repair. Its record also holds two ECO trials on run
 17's database and one on its own.
+Run 19 is ``make signoff`` from a clean clone of commit 1d863fe at 12
+threads, with the twiddle box and the ECO's clock lift; its record also
+holds the last ECO stage tried on its database in a work tree.
 
 2 Records
 =========
@@ -102,3 +106,4 @@ before the ECO's hold repair. Its record also holds two ECO trials on run
 .. include:: run_16.rst
 .. include:: run_17.rst
 .. include:: run_18.rst
+.. include:: run_19.rst
