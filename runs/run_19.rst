@@ -193,3 +193,12 @@ act on it. The stage now puts the lift buffers behind the leaf buffer, so
 that the feeding net keeps its route, and brings back each endpoint whose
 hold the edits lowered (to its former slack or 0.1 ns, single buffers,
 where setup keeps 0.5 ns).
+
+A second trial, with the lift buffers behind the leaf buffer and the hold
+comparison (commit 08f5a24), was cut off with the machine that ran it after
+the edit session and before its routing had ended. The edit session had
+lifted two leaves by one buffer each (2.804 to 2.946 ns and 2.735 to 2.875
+ns at the slow corner on its placement estimates), needed no hold buffer,
+and read the edited endpoints' hold at +0.040 ns at least with both corners
+loaded. Its routing, finish and sign-off figures were not kept; the next
+full run from a clean clone carries the same stage.

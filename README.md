@@ -70,7 +70,12 @@ What changed after run 19, and what it gained:
   buffer ahead of a leaf had the net above it routed again, and the other
   leaves on that net came 0.23 ns earlier. The stage now lifts behind the
   leaf buffer and brings back any hold that its edits lowered (see
-  `runs/run_19.rst`). TRIAL2
+  `runs/run_19.rst`). A second trial with these changes was cut off, with
+  the machine that ran it, after its edits and before its routing; its
+  sign-off figures were not kept.
+- The slack and electrical rows are out of the pending list for the next
+  full run, since the first trial met both on run 19's database; a miss
+  there now fails the sign-off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
