@@ -42,6 +42,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 17     21548c1  4     GDS, sign-off    -0.15     n/a        0.030      0         0/0    52.5%
 18     a256e78  4     ECO, failed      -3.44     n/a        -0.316     0         0/n/a  n/a
 19     1d863fe  4     GDS, sign-off    -0.09     -0.27      -0.003     0         0/0    52.4%
+21     f73e336  4     GDS, sign-off    +0.04     0.00       0.040      0         0/0    52.4%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -83,7 +84,12 @@ before the ECO's hold repair. Its record also holds two ECO trials on run
 17's database and one on its own.
 Run 19 is ``make signoff`` from a clean clone of commit 1d863fe at 12
 threads, with the twiddle box and the ECO's clock lift; its record also
-holds the last ECO stage tried on its database in a work tree.
+holds the last ECO stage tried on its database in a work tree. Run 20, a
+clean clone of commit 268bee7, was cut off in global routing with the
+machine that ran it and decided nothing, so it has no row. Run 21 is
+``make signoff`` from a clean clone of commit f73e336 at 12 threads with the
+last ECO stage, and is the closing run: ``SIGNOFF OPEN`` with only the
+routing check open, as a fault of the command.
 
 2 Records
 =========
@@ -107,3 +113,4 @@ holds the last ECO stage tried on its database in a work tree.
 .. include:: run_17.rst
 .. include:: run_18.rst
 .. include:: run_19.rst
+.. include:: run_21.rst
