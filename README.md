@@ -29,7 +29,7 @@ Run 21 (`runs/run_21.rst`) is the closing run and the source of every layout
 figure below. It is `make signoff FLOW_THREADS=12 THREADS=12` from a clean
 clone of commit f73e336 with an empty build folder: synthesis to GDS in 3 h
 19 min, every stage at 12 threads, then `signoff run --record` (12 cores)
-and the own checks, 4 h 08 min in all. Its verdict:
+and the own checks, 4 h 07 min in all. Its verdict:
 
     SIGNOFF OPEN marchena_pna (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
