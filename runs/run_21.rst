@@ -137,6 +137,18 @@ Against run 19: setup -0.091 -> +0.037 ns, hold -0.003 -> +0.040 ns, slew
 misses 5 -> 0, the clock pin at 157 ps -> none over (worst 53 ps), clk
 skew 0.626 -> 0.479 ns at slow and 0.421 -> 0.373 ns at fast.
 
+Sign-off at the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release commit 193e42b holds run 21's design files and its records.
+``signoff run -j 12 --record --out build/signoff_release`` from a clean
+clone of it, with run 21's build folder, ran from 14:38 to 15:15 and ended
+with the same verdict, ``SIGNOFF OPEN marchena_pna (not signed off): 27
+passed; open: routing; not applicable: lock, frozen, rebuilt, levels,
+faults, record``, and wrote a ``runs/signoff.csv`` equal to run 21's. The
+tag ``v1.0`` was then set on that commit. No full ``make signoff`` ran at
+the release commit itself.
+
 Routed database before the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
