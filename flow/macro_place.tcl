@@ -22,8 +22,24 @@ set row_height  [expr {[$site getHeight] / double($dbu)}]
 # it stretched the datapath along the channel and put the core tree's late
 # tail there (run 15); left empty at 300 or 450 um it pulled the tree's tail
 # in as well (run 16), so it keeps the plan's 200 um.
+#
+# The lower pair stands 200 um apart, as a corridor through it. About 240
+# nets join the channel's SRAM-pin logic to the datapath south of the block,
+# and an SRAM blocks Metal1 to Metal4 and leaves only east-west Metal5 above
+# it, so they can cross the pair only between its SRAMs or round an end.
+# With the pair 40 um apart (one halo, run 21) their global routes ran 2.8
+# times their pin boxes, and detailed routing stretched the worst further
+# (a 375 um net to 2.3 mm, 0.57 pF behind a buf_2 on the worst path before
+# the ECO). With the corridor (trial of run 21's flow, 3 threads), at global
+# route before any repair, each on its own clock-tree database
+# (scripts/grt_probe.tcl, scripts/crossing_nets.py): 236 -> 131 crossing
+# nets, their guides 366,725 -> 121,608 um, setup -6.10 -> -1.20 ns; the
+# flow's repair at global route then took 52 s against run 21's 4,289 s,
+# with 56 hold buffers against 136. The upper pair keeps one halo between
+# its SRAMs.
 set halo        40.0
 set fft_channel 200.0
+set lower_gap   200.0
 set clock_gap   160.0
 set west_band   150.0
 
@@ -74,7 +90,7 @@ set placement [dict create]
 dict set placement fft_ram1 [list $fft_east $fft_upper R0]
 dict set placement fft_ram0 [list $fft_west $fft_upper R0]
 dict set placement fft_ram3 [list $fft_east $fft_lower MX]
-dict set placement fft_ram2 [list $fft_west $fft_lower MX]
+dict set placement fft_ram2 [list [expr {$fft_east - $lower_gap - $fft_width}] $fft_lower MX]
 
 # The window sits on the north edge next to the FFT block.
 set window [dict get $macros window_ram]

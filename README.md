@@ -19,6 +19,13 @@ west side and the host pads on the east.
 
 ## Status
 
+After the release, the flow places the lower FFT SRAM pair 200 um apart
+instead of 40 um, as a routing corridor for the nets between the FFT
+channel and the datapath south of the block (`flow/macro_place.tcl`, with
+the figures of its trial at global route). No full run has been made with
+it at the time of that commit, so every figure below is still run 21's at
+v1.0's design files.
+
 Release 1.0 (tag `v1.0`). The sign-off command ends `SIGNOFF OPEN` on the
 closing run, with every check passing except the routing check, which stays
 open as a fault of the command (see Tools). The design is therefore **not
