@@ -3,8 +3,8 @@
    run_21.rst   Record of run 21
    -------------------------------------------------------------------------
 
-2.22 Run 21, the closing run
-----------------------------
+2.22 Run 21, the closing run of release 1.0
+-------------------------------------------
 
 Run 21 is ``make signoff FLOW_THREADS=12 THREADS=12`` in a clean clone of
 commit f73e336, with an empty build folder, every stage at 12 threads.

@@ -43,6 +43,8 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 18     a256e78  4     ECO, failed      -3.44     n/a        -0.316     0         0/n/a  n/a
 19     1d863fe  4     GDS, sign-off    -0.09     -0.27      -0.003     0         0/0    52.4%
 21     f73e336  4     GDS, sign-off    +0.04     0.00       0.040      0         0/0    52.4%
+22     193e42b  4     GDS, sign-off    +0.04     0.00       0.040      0         0/0    52.4%
+23     1cdf125  4     GDS, sign-off    +0.28     0.00       0.044      0         0/0    52.3%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -88,8 +90,13 @@ holds the last ECO stage tried on its database in a work tree. Run 20, a
 clean clone of commit 268bee7, was cut off in global routing with the
 machine that ran it and decided nothing, so it has no row. Run 21 is
 ``make signoff`` from a clean clone of commit f73e336 at 12 threads with the
-last ECO stage, and is the closing run: ``SIGNOFF OPEN`` with only the
-routing check open, as a fault of the command.
+last ECO stage: ``SIGNOFF OPEN`` with only the routing check open, as a
+fault of the command. Run 22 is ``make signoff`` from a clean clone of the
+release commit 193e42b (tag ``v1.0``, run 21's design files) at 12 threads,
+and repeats run 21's figures. Run 23 is ``make signoff`` from a clean clone
+of commit 1cdf125 at 8 threads, with the lower FFT SRAM pair 200 um apart,
+and is the closing run: ``SIGNOFF OPEN`` with only the routing check open,
+and the routed database entering the ECO with setup met.
 
 2 Records
 =========
@@ -114,3 +121,5 @@ routing check open, as a fault of the command.
 .. include:: run_18.rst
 .. include:: run_19.rst
 .. include:: run_21.rst
+.. include:: run_22.rst
+.. include:: run_23.rst

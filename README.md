@@ -9,61 +9,64 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 21](doc/images/routed.png)
+![Routed layout, run 23](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 21, scaled down
+The picture is the flow's final routing view of run 23, scaled down
 (`make picture`): the FFT SRAMs in the north-east with a 200 um channel
-between their pairs and the datapath south of them, the window SRAM beside them, the delay SRAM in
-the centre and the two bin SRAMs on the south edge, with the lane pads on the
+between their pairs, a 200 um corridor between the two lower SRAMs, and the
+datapath south of them, the window SRAM beside them, the delay SRAM in the
+centre and the two bin SRAMs on the south edge, with the lane pads on the
 west side and the host pads on the east.
 
 ## Status
 
-After the release, the flow places the lower FFT SRAM pair 200 um apart
-instead of 40 um, as a routing corridor for the nets between the FFT
-channel and the datapath south of the block (`flow/macro_place.tcl`, with
-the figures of its trial at global route). No full run has been made with
-it at the time of that commit, so every figure below is still run 21's at
-v1.0's design files.
+The sign-off command ends `SIGNOFF OPEN` on the closing run, with every
+check passing except the routing check, which stays open as a fault of the
+command (see Tools). The design is therefore **not signed off** in the
+command's sense (only `SIGNOFF PASS` is). Every target in the table below
+is met except the strict antenna deck's.
 
-Release 1.0 (tag `v1.0`). The sign-off command ends `SIGNOFF OPEN` on the
-closing run, with every check passing except the routing check, which stays
-open as a fault of the command (see Tools). The design is therefore **not
-signed off** in the command's sense (only `SIGNOFF PASS` is), and one
-project target before the ECO is missed (below).
-
-Run 21 (`runs/run_21.rst`) is the closing run and the source of every layout
-figure below. It is `make signoff FLOW_THREADS=12 THREADS=12` from a clean
-clone of commit f73e336 with an empty build folder: synthesis to GDS in 3 h
-19 min, every stage at 12 threads, then `signoff run --record` (12 cores)
-and the own checks, 4 h 07 min in all. Its verdict:
+Run 23 (`runs/run_23.rst`) is the closing run and the source of every layout
+figure below. It is `make signoff FLOW_THREADS=8 THREADS=8` from a clean
+clone of commit 1cdf125 with an empty build folder: synthesis to GDS in 1 h
+46 min, every stage at 8 threads, then `signoff run --record` (8 cores) and
+the own checks, 2 h 35 min in all, with run 22 (12 threads) sharing the
+machine. Against release 1.0 (run 21) it changes one thing, the spacing of
+the lower FFT SRAM pair (200 um instead of 40 um), which gives the nets
+between the FFT channel and the datapath a corridor through the pair. Its
+verdict:
 
     SIGNOFF OPEN marchena_pna (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-- Setup +0.037 ns at the slow corner in `func`, hold +0.040 ns at the fast
-  corner, over both modes and all three corners (run 19: -0.091 and
-  -0.003 ns). Setup in shift +0.278 ns (`miso`).
+- Setup +0.279 ns at the slow corner in `func`, hold +0.044 ns at the fast
+  corner, over both modes and all three corners (run 21: +0.037 and
+  +0.040 ns). Setup in shift +0.555 ns (`miso`).
+- The routed database enters the ECO with setup +0.025 ns at the slow
+  corner and hold -0.042 ns at the fast corner on its own extraction
+  (`scripts/entry_timing.sh`), against targets of -0.43 ns and -0.1 ns
+  (run 21: -1.266 ns and -0.199 ns). The ECO then lifts two SRAM clock
+  pins, buffers nine SRAM outputs and three nets, and adds 85 hold buffers.
 - No slew, load or fanout miss; the worst clock pin at the typical corner
-  is 53 ps against 150.
-- Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.13% on
-  `VDD`, 0.96% on `VSS`), power (113.6 mW), gate simulation, equivalence,
+  is 138 ps against 150.
+- Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.09% on
+  `VDD`, 0.95% on `VSS`), power (112.1 mW), gate simulation, equivalence,
   crossings, constraints and mutants pass.
-- The own checks all pass: clk skew 0.479 ns at slow and 0.373 ns at fast
-  against 0.6 ns, lane tables (worst mismatch 0.523 ns against 0.8),
-  utilization 52.41%, current density, scan shift through 4 chains of
+- The own checks all pass: clk skew 0.453 ns at slow and 0.263 ns at fast
+  against 0.6 ns, lane tables (worst mismatch 0.545 ns against 0.8),
+  utilization 52.32%, current density, scan shift through 4 chains of
   2,076, no routed net above Metal5, the four-state check and the 64QAM
-  reacquisition run (+0.02 dB against 1 dB). The strict antenna deck
-  (`make antenna-strict`) finds no marker in the chip GDS.
+  reacquisition run (+0.02 dB against 1 dB).
+- Missed: the strict antenna deck (`make antenna-strict`, run after the
+  flow) finds 10 markers, all on one gate input (`place40036/A` on the net
+  `twiddle_re[14]`, Ant.b from Metal3 up); its ratio was not read. Run 21
+  had none. It stays in `signoff/pending` as `antenna_strict`.
 - The lock check reads not applicable in a clone outside the project's
   folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
-- Missed: the routed database enters the ECO at -1.266 ns setup on its own
-  extraction, against the -0.43 ns (5% of the period) target; best -0.917
-  ns in runs 16 and 17. It stays in `signoff/pending` as `eco_entry_setup`.
 
-The table gives run 21's figures unless the row says otherwise.
-`runs/signoff.csv` is run 21's `--record` output, the worst path of each
-mode and corner is in `runs/run_21_paths.txt`, and the lane table, pinout,
-pointer-path figures and integration notes in `doc/` come from run 21's
+The table gives run 23's figures unless the row says otherwise.
+`runs/signoff.csv` is run 23's `--record` output, the worst path of each
+mode and corner is in `runs/run_23_paths.txt`, and the lane table, pinout,
+pointer-path figures and integration notes in `doc/` come from run 23's
 final database.
 
 | Target | Specification | Measured | Source |
@@ -74,84 +77,78 @@ final database.
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | passes | `signoff`, coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (16 by the chip bench alone) | `signoff`, mutants |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 21 |
-| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 21 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 21 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 21 |
-| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 21 |
-| Utilization (cells and SRAMs over core) | 53% | 52.41%, aspect 1.097 | `scripts/utilization.tcl`, run 21 |
-| Setup, func, slow corner | no negative slack | +0.037 ns (run 19: -0.091) | `signoff`, slack, run 21 |
-| Hold, func and shift, all corners | no negative slack | +0.040 ns at fast (run 19: -0.003) | `signoff`, slack, run 21 |
-| Setup in shift, slow corner | no negative slack | +0.278 ns (`miso`) | `signoff`, slack, run 21 |
-| Routed setup before the ECO, func, slow | no worse than -0.43 ns | -1.266 ns (best -0.917 in runs 16 and 17); missed | own extraction of `5_3_pre_eco.odb`, run 21 |
-| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 21 |
-| Clock slew | the sign-off command's limits | 53 ps worst against 150 at typical | `signoff`, clocks, run 21 |
-| clk skew, slow / fast | 0.6 ns | 0.479 ns / 0.373 ns (run 19: 0.626 / 0.421) | `scripts/clock_tree.tcl`, run 21 |
-| clk insertion, slow | 3.5 ns | 3.346 ns | `scripts/clock_tree.tcl`, run 21 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 21 |
-| Lane data-to-clock mismatch | 0.8 ns | 0.523 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 21 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 21 |
-| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 21 |
-| Static IR drop | 3% | 1.13% `VDD`, 0.96% `VSS` | `signoff`, ir, run 21 |
-| Power on the workload | none stated | 113.6 mW | `signoff`, power, run 21 |
-| Antennas | the kit's rules | passes | `signoff`, antenna, run 21 |
-| Antennas, strict deck | 220 may stand | 0 markers (1,878 s at 2 threads) | `make antenna-strict`, run 21 |
-| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 21 |
-| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 21 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,076 each) | `tests/scan/run.sh`, run 21 |
-| Hand-off views | all 9 built and not empty | passes (95 arcs per model) | `make views`, run 21 |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 23 |
+| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 23 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 23 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 23 |
+| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 23 |
+| Utilization (cells and SRAMs over core) | 53% | 52.32%, aspect 1.097 | `scripts/utilization.tcl`, run 23 |
+| Setup, func, slow corner | no negative slack | +0.279 ns (run 21: +0.037) | `signoff`, slack, run 23 |
+| Hold, func and shift, all corners | no negative slack | +0.044 ns at fast (run 21: +0.040) | `signoff`, slack, run 23 |
+| Setup in shift, slow corner | no negative slack | +0.555 ns (`miso`) | `signoff`, slack, run 23 |
+| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.025 ns (run 21: -1.266) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 23 |
+| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.042 ns (run 21: -0.199) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 23 |
+| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 23 |
+| Clock slew | the sign-off command's limits | 138 ps worst against 150 at typical | `signoff`, clocks, run 23 |
+| clk skew, slow / fast | 0.6 ns | 0.453 ns / 0.263 ns (run 21: 0.479 / 0.373) | `scripts/clock_tree.tcl`, run 23 |
+| clk insertion, slow | 3.5 ns | 3.046 ns | `scripts/clock_tree.tcl`, run 23 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 23 |
+| Lane data-to-clock mismatch | 0.8 ns | 0.545 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 23 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 23 |
+| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 23 |
+| Static IR drop | 3% | 1.09% `VDD`, 0.95% `VSS` | `signoff`, ir, run 23 |
+| Power on the workload | none stated | 112.1 mW | `signoff`, power, run 23 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 23 |
+| Antennas, strict deck | 220 may stand | 10 markers on one gate input, ratio not read (run 21: 0); missed | `make antenna-strict`, run 23 |
+| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 23 |
+| DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 23 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,076 each) | `tests/scan/run.sh`, run 23 |
+| Hand-off views | all 9 built and not empty | passes (95 arcs per model) | `make views`, run 23 |
 
-## Release 1.0
+## Releases
 
-What is signed off, what is open, and where each figure comes from.
-
-- The flow and the sign-off ran at commit f73e336 (run 21). The release
-  commit differs from it in records, documents and the pending list only
-  (`runs/`, `doc/`, `README.md`, `signoff/pending`) and in one report
-  script (`scripts/worst_paths.py`); the RTL, constraints, flow, sign-off
-  configuration and checking scripts are the same. The tag is set only
-  after `signoff run --record` from a clean clone of the release commit,
-  on run 21's database, gives the same verdict and figures; that run is
-  recorded in `runs/run_21.rst` on the commit after the tag. No full
-  `make signoff` was run at the release commit itself.
-- Every check of the sign-off command passes on run 21 except `routing`,
-  which is open as a fault of the command (`tool:` row in
-  `signoff/pending`, own check `scripts/route_layers.py` passing), so the
-  verdict is `SIGNOFF OPEN`, not `SIGNOFF PASS`.
-- Every own check passes on run 21, clk skew included.
-- Open, with its figure and cause: the routed setup before the ECO
-  (-1.266 ns against -0.43 ns, run 21), the target of the closure work
-  that sets how much the ECO mends; the design closes after the ECO. The
-  repair at global route works on the worst tenth of its failing endpoints
-  on global-route estimates, and long FFT nets that those estimates hold
-  within limits are mended only on extracted parasitics in the ECO.
-- Known weaknesses of function and flow are listed below; none is a miss of
-  a sign-off check.
+- **Release 1.0** (tag `v1.0`, commit 193e42b) holds run 21's design: the
+  FFT SRAM pairs 40 um apart, setup +0.037 ns and hold +0.040 ns at
+  sign-off, and the routed database entering the ECO at -1.266 ns, which
+  missed its -0.43 ns target. Its README, pending list, records and
+  hand-off documents come from run 21 (commit f73e336, whose design files
+  the release commit holds unchanged). Run 22 is `make signoff
+  FLOW_THREADS=12 THREADS=12` from a clean clone of 193e42b itself
+  (`runs/run_22.rst`): it ended with run 21's verdict, a `runs/signoff.csv`
+  equal to the committed one and a final DEF byte for byte run 21's, so
+  the release's README matches its own `make signoff` run.
+- **The design after release 1.0** (commit 1cdf125 and later) holds the
+  corridor of run 23 and is not yet released. A release of it needs a
+  release commit whose design files equal 1cdf125's and `make signoff
+  FLOW_THREADS=8 THREADS=8` from a clean clone of that commit, which is
+  expected to repeat run 23 at the same thread count (runs 21 and 22 did
+  so at 12 threads). That run has not been made, and the strict antenna
+  deck's marker on run 23 is not yet mended.
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
-- The routed database enters the ECO at -1.266 ns against the -0.43 ns
-  target (runs 19 and 21; run 17: -0.917 ns; run 18: -3.44 ns), on nets
-  that the repair at global route judged within their limits on their
-  global routes: in runs 19 and 21 two placement buffers drove 0.41 and
-  0.58 pF. The repair at global route works on the worst tenth of its
-  failing endpoints only, and the ECO's first round still buffers 28 nets
-  for slew or load and repairs setup from -0.867 ns.
-- The closing run's clock tree meets 0.6 ns of skew only after the ECO
-  lifts early subtrees and leaves (0.504 ns at the clock tree with
-  placement parasitics in run 19, whose stages up to the ECO run 21
-  repeats, 0.669 ns on the ECO's extraction before the last
-  ECO's two leaf lifts, 0.479 ns at sign-off). The leaf step after the
-  clock tree groups registers by the tree net that they were left on, not
-  by place; the last ECO moved one register 316 um from its leaf.
+- The clock tree itself leaves 0.578 ns of skew after the tree step with
+  placement parasitics in run 23 (run 21: 0.504 ns), and the ECO lifts two
+  SRAM clock pins to reach 0.466 ns on its extraction. The leaf step after
+  the clock tree groups registers by the tree net that they were left on,
+  not by place.
+- The corridor between the lower FFT SRAMs is open to placement between its
+  halos and holds 1,037 standard cells in run 23; the specification's rule of soft
+  placement blockages in channels between macros is not applied to it, and
+  a corridor kept free by one was not tried.
+- The worst clock pin at the typical corner is 138 ps against the sign-off
+  command's 150 ps in run 23 (run 21: 53 ps); the last ECO mends clock pins
+  over 140 ps only.
+- The repair at global route works on the worst tenth of its failing
+  endpoints (12 of 121 in run 23); the ECO mends the rest.
 - The ECO's setup repair stopped with `GRT-0703` in runs 15 and 18, each
   time after it had made no progress for many moves (run 15 from its 100th
   to its 580th, run 18 from its 150th to its 340th). It is held to 250
-  moves; in runs 19 and 21 it converged without a stall.
+  moves; in runs 19, 21 and 23 it converged without a stall.
 - The ECO rounds read hold with both corners loaded, which reads about
   0.05 ns more optimistic than the sign-off's fast corner; the last ECO
-  reads the fast corner alone and buffered the two endpoints left under
-  0.02 ns in run 21.
+  reads the fast corner alone and buffered the one endpoint left under
+  0.02 ns in run 23.
 - At the reset gains the carrier loop does not acquire 64QAM in 9 of 32
   model runs (section 4.4.5 of the specification). It then stays on a false
   lock, with the floor about 15 dB higher, until the next reset.
@@ -162,7 +159,9 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   interface timing and are caught by the unit benches `farrow_burst_tb` and
   `request_overlap_tb` only.
 - The timing models count the constraints' input driver into each arc (about
-  0.36 ns on `miso`'s clock-to-output), as `doc/integration.rst` says.
+  0.36 ns on `miso`'s clock-to-output), as `doc/integration.rst` says. A
+  trial that set `set_drive 0` on the inputs before `write_timing_model`
+  wrote the same delay values.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells; they took over an hour on this die in run 8.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
@@ -175,7 +174,10 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   shared the machine, over the 20 minutes aimed at: the flow to global
   placement took 1,029 s, the sign-off command's bench, coverage and mutant
   checks 295 s, the unit tests 240 s and the scan-shift simulation 133 s
-  (at commit bd09584 on a quiet machine: 1,446 s, the flow 819 s).
+  (at commit bd09584 on a quiet machine: 1,446 s, the flow 819 s). It was
+  not run by hand at commit 1cdf125, whose change acts from the floorplan
+  on; run 23's placement and `scripts/check_floorplan.sh` on its trial's
+  placement passed.
 
 ## Layout of the repository
 
@@ -205,8 +207,9 @@ and pad cells, which lies on TopMetal2 by the kit's design, as wires above
 the top signal layer (34 pad nets). That item stays open in
 `signoff/pending` as a fault of the command, and `scripts/route_layers.py`,
 run by `make own-checks`, stands in for it: no routed signal wire or via lies
-above Metal5 (0 of 98,445 nets in run 21). The check was tried again in run
-21 with signoff 1.6d and still counts the pad metal.
+above Metal5 (0 of 98,466 nets in run 23). The check was tried again with
+signoff 1.6d on run 21's database and in run 23 and still counts the pad
+metal.
 
 ## Use
 
