@@ -162,8 +162,11 @@ All ten lie on the two gate fingers of one input, ``place40036/A``
 the net ``twiddle_re[14]`` (269 um routed, four loads, driven by the
 register's Q): its cumulative ratio passes 200 from Metal3 up, so the metal
 on the gate's side outweighs the gate before the layer that joins the
-driver. The deck's markers carry no ratio, so whether it lies under the 220
-that may stand was not read. The sign-off command's antenna check, the
+driver. The deck's markers carry no ratio. OpenROAD's ``check_antennas -net
+{u_core.u_spectral_avg.u_fft_datapath.twiddle_re\[14\]} -verbose`` on the
+final database reads the gate's cumulative ratio as 199.32 at Metal3 (against
+200) and 217.20 at Metal4, under the 220 that may stand; the deck's own
+ratio was not read. The sign-off command's antenna check, the
 kit's deck and the router's own check (``ANT-0002 Found 0 net
 violations``) pass on it. It is listed in ``signoff/pending`` as
 ``antenna_strict``.

@@ -58,8 +58,11 @@ verdict:
   reacquisition run (+0.02 dB against 1 dB).
 - Missed: the strict antenna deck (`make antenna-strict`, run after the
   flow) finds 10 markers, all on one gate input (`place40036/A` on the net
-  `twiddle_re[14]`, Ant.b from Metal3 up); its ratio was not read. Run 21
-  had none. It stays in `signoff/pending` as `antenna_strict`.
+  `twiddle_re[14]`, Ant.b from Metal3 up). The deck gives no ratio;
+  OpenROAD's `check_antennas -verbose` on that net reads 199.3 at Metal3
+  and 217.2 at Metal4, under the 220 that may stand, but the deck's own
+  ratio was not read. Run 21 had none. It stays in `signoff/pending` as
+  `antenna_strict`.
 - The lock check reads not applicable in a clone outside the project's
   folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
 
@@ -99,7 +102,7 @@ final database.
 | Static IR drop | 3% | 1.09% `VDD`, 0.95% `VSS` | `signoff`, ir, run 23 |
 | Power on the workload | none stated | 112.1 mW | `signoff`, power, run 23 |
 | Antennas | the kit's rules | passes | `signoff`, antenna, run 23 |
-| Antennas, strict deck | 220 may stand | 10 markers on one gate input, ratio not read (run 21: 0); missed | `make antenna-strict`, run 23 |
+| Antennas, strict deck | 220 may stand | 10 markers on one gate input (run 21: 0); OpenROAD reads its ratio as 217.2 at most, the deck's ratio not read; missed | `make antenna-strict`, run 23 |
 | Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 23 |
 | DRC, the kit's main deck | no marker | passes; extra rules not run | `signoff`, drc, run 23 |
 | Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,076 each) | `tests/scan/run.sh`, run 23 |
