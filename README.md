@@ -232,6 +232,10 @@ metal.
 | `make own-checks` | clock trees, lane table, utilization, current density, scan shift, four-state check, routed layers, reacquisition run |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `scripts/worst_paths.py --run NAME --out FILE` | worst setup and hold path of each mode and corner from the sign-off command's timing reports |
+| `scripts/entry_timing.sh DB OUT` | setup and hold of a routed database before the ECO, on its own extraction, at the slow and fast corner |
+| `DESIGN_DB=... OUT_DB=... openroad -exit scripts/grt_probe.tcl` | global route of a clock-tree database with the flow's settings and no repair, for judging a floorplan change |
+| `DESIGN_DB=... openroad -python scripts/crossing_nets.py` | nets across the lower FFT SRAM pair, with their pin boxes, guides and routed lengths |
+| `scripts/rc_correlation.py EST.spef EXT.spef` | global-route parasitic estimate against an extraction, net by net |
 | `.ci/run` | CI: bench, unit, xcheck, place, early, check-floorplan and scan, in that order |
 
 Build products go to `build/`, which may be a link to a cache folder.
