@@ -172,15 +172,12 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   symbol late, against about -30 dB with 6 or 8 taps (specification
   section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. `.ci/run` from a clean clone of commit f73e336 with an
-  empty home folder passed all 7 steps in 1,760 s (29 minutes), while run 21
-  shared the machine, over the 20 minutes aimed at: the flow to global
-  placement took 1,029 s, the sign-off command's bench, coverage and mutant
-  checks 295 s, the unit tests 240 s and the scan-shift simulation 133 s
-  (at commit bd09584 on a quiet machine: 1,446 s, the flow 819 s). It was
-  not run by hand at commit 1cdf125, whose change acts from the floorplan
-  on; run 23's placement and `scripts/check_floorplan.sh` on its trial's
-  placement passed.
+  in a full run. `.ci/run` from a clean clone of commit 9e908be (run 23's
+  design files) with an empty home folder passed all 7 steps in 1,464 s
+  (24 minutes) on a quiet machine, over the 20 minutes aimed at: the flow
+  to global placement took 878 s, the sign-off command's bench, coverage
+  and mutant checks 244 s, the unit tests 183 s and the scan-shift
+  simulation 107 s.
 
 ## Layout of the repository
 
