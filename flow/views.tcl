@@ -15,7 +15,21 @@ read_db $::env(DESIGN_DB)
 foreach library [glob $library_dir/*/lib/$corner_pattern] {
   read_liberty $library
 }
-read_sdc constraints/func.sdc
+# The model leaves the board's driver out: write_timing_model counts an
+# input's driving cell into every arc from that input (0.03 to 0.17 ns on the
+# first six arcs of run 25's fast model, clock arcs among them), so the
+# constraints are read without their set_driving_cell line. The copy of
+# func.sdc among the views keeps it, as the chip's board assumption.
+set sdc_file [open constraints/func.sdc]
+set sdc_lines [split [read $sdc_file] \n]
+close $sdc_file
+set model_lines [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\M}]
+puts "views: [expr {[llength $sdc_lines] - [llength $model_lines]}] set_driving_cell line(s) left out of the model's constraints"
+set model_sdc [file tempfile model_sdc_path marchena_pna_model.sdc]
+puts $model_sdc [join $model_lines \n]
+close $model_sdc
+read_sdc $model_sdc_path
+file delete $model_sdc_path
 set_propagated_clock [all_clocks]
 read_spef $::env(PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
 
