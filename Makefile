@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit xcheck reacquire false-lock lock cases early check-floorplan scan signoff own-checks views picture clean
+.PHONY: all ci bench unit xcheck reacquire false-lock lock cases early check-floorplan scan signoff own-checks views picture detector-path clean
 
 all: bench unit place
 
@@ -83,6 +83,13 @@ own-checks:
 	tests/reacquire/run.sh || status=1; \
 	tests/false_lock/run.sh || status=1; \
 	exit $$status
+
+# Worst path into and out of the lock detector on the final database, at the
+# slow corner with the sign-off parasitics (a report; the slack check judges)
+detector-path:
+	DESIGN_DB=$(FINAL_ODB) CORNER=slow PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/detector_path.tcl 2>&1 \
+	  | grep -v '^\[WARNING' | tee build/detector_path.log; exit $${PIPESTATUS[0]}
 
 # Hand-off views from the routed database and the sign-off parasitics
 VIEWS_DIR := build/views
