@@ -6,19 +6,10 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 out=${OUT_ROOT:-build}/false_lock
-lib=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module marchena_pna_tb -Mdir "$out/obj" -DFUNCTIONAL \
-  $rtl tests/models/sg13g2_slgcp_1.sv \
-  tests/unit/chip/sg13g2_pads.sv \
-  tests/models/sg13g2_cells.sv \
-  "$lib/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$lib"/sg13g2_sram/verilog/RM_IHPSG13_{2P_256x32,2P_512x32,1P_512x16,1P_512x64}_c2_bm_bist.v \
-  tb/marchena_pna_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+source tests/bench_lib.sh
+verilate_bench marchena_pna_tb "$out" 3 --pads tb/marchena_pna_tb.sv
 
 # false_lock and lock_resets use run 3 of the lock design set, no_lock a
 # 64QAM stream at 12 dB SNR that no attempt can lock, lock_bound a stream
@@ -30,7 +21,7 @@ for run in "+test=false_lock +seed=21" "+test=no_lock +seed=23" "+test=lock_rese
   log=$out/$(echo "$run" | tr -d '+' | tr ' =' '_-').log
   "$out/obj/Vmarchena_pna_tb" $run +period_ns=8.695 > "$log" 2>&1 || true
   grep -E "first settled|bins .* to 511|differ|flagged|verdict|ERROR" "$log" | head -12 || true
-  if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if bench_passed "$log"; then
     echo "PASS $run"
   else
     echo "FAIL $run (see $log)"
