@@ -47,6 +47,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 23     1cdf125  4     GDS, sign-off    +0.28     0.00       0.044      0         0/0    52.3%
 24     eaaf977  4     trials to GRT    -1.20     -76.1      n/a        0         n/a    n/a
 25     324cc29  4     GDS, sign-off    +0.28     0.00       0.044      0         0/0    52.3%
+26     7b920f3  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -104,8 +105,12 @@ over the corridor between the lower FFT SRAMs. None was kept, and its row
 gives the trial whose tree step kept run 23's setup at global route before
 repair. Run 25 is ``make signoff`` from a clean clone of commit 324cc29 at 8
 threads, with an antenna repair margin that proved to have no effect, so it
-repeats run 23's layout exactly. It is the closing run and the run of
-release 1.1.
+repeats run 23's layout exactly. It is the run of release 1.1. Run 26 is
+``make signoff`` from a clean clone of commit 7b920f3 at 8 threads, with the
+lock detector and the antenna repair margin. Its sign-off step was ended by
+the out-of-memory killer and run again with the same command on the
+unchanged build, followed by the own checks. It is the closing run and the
+run of release 1.2.
 
 Releases are marked by their commit:
 
@@ -114,11 +119,13 @@ Release  Commit     Run
 =======  =========  =====================================================
 1.0      193e42b    run 21's design files; run 22 made at the commit
 1.1      4878258    run 25's design files (324cc29); run 25
+1.2      RELEASE12  run 26's design files (7b920f3); run 26
 =======  =========  =====================================================
 
 The design files of release commit 4878258 equal those of commit 324cc29,
-at which run 25 was made. No run was made from a clone of the release commit
-itself.
+at which run 25 was made, and those of release commit RELEASE12 equal those
+of commit 7b920f3, at which run 26 was made. No flow run was made from a
+clone of either release commit itself.
 
 2 Records
 =========
@@ -147,3 +154,4 @@ itself.
 .. include:: run_23.rst
 .. include:: run_24.rst
 .. include:: run_25.rst
+.. include:: run_26.rst

@@ -9,9 +9,9 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 25](doc/images/routed.png)
+![Routed layout, run 26](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 25, scaled down
+The picture is the flow's final routing view of run 26, scaled down
 (`make picture`): the FFT SRAMs in the north-east with a 200 um channel
 between their pairs, a 200 um corridor between the two lower SRAMs, and the
 datapath south of them, the window SRAM beside them, the delay SRAM in the
@@ -24,62 +24,62 @@ The sign-off command ends `SIGNOFF OPEN` on the closing run, with every
 check passing except the routing check, which stays open as a fault of the
 command (see Tools). The design is therefore **not signed off** in the
 command's sense (only `SIGNOFF PASS` is). Every target in the table below
-is met except the strict antenna deck's, and the kit's extra DRC rules could
-not be run to the end.
+is met, except that parts 0 and 4 of the kit's extra DRC rules have not
+been run to the end.
 
-Run 25 (`runs/run_25.rst`) is the closing run, the run of release 1.1 and
-the source of every layout figure below. The antenna margin and the lock
-detector that follow release 1.1 have not been laid out (see Releases). It is `make signoff
-FLOW_THREADS=8 THREADS=8` from a clean clone of commit 324cc29 with an
-empty build folder: synthesis to GDS in 2 h 12 min, every stage at 8
-threads, then `signoff run --record` (8 cores) and the own checks, 2 h 58
-min in all, with other work sharing the machine. Against run 23 it adds an
-antenna repair margin (`repair_antennas -ratio_margin 10`) that proved to
-have no effect, so its final DEF is byte for byte run 23's and its GDS has
-the same layout. Against release 1.0 (run 21) the design changes in one
-place, the spacing of the lower FFT SRAM pair (200 um instead of 40 um),
-which gives the nets between the FFT channel and the datapath a corridor
-through the pair. Its verdict:
+Run 26 (`runs/run_26.rst`) is the closing run, the run of release 1.2 and
+the source of every layout figure below. It is `make signoff
+FLOW_THREADS=8 THREADS=8` from a clean clone of commit 7b920f3 with an
+empty build folder: synthesis to GDS in 2 h 0 min, every stage at 8
+threads. Its sign-off step was ended by the kernel's out-of-memory killer
+while other work held the machine's memory, and the same `signoff run -j 8
+--record` and `make own-checks` were run again on the unchanged build (the
+record gives the times). Against release 1.1 (run 25) it adds the lock
+detector of section 4.3.7 of the specification and an antenna repair that
+keeps every gate 10% under the kit's limits. Its verdict:
 
     SIGNOFF OPEN marchena_pna (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-- Setup +0.279 ns at the slow corner in `func`, hold +0.044 ns at the fast
-  corner, over both modes and all three corners (run 21: +0.037 and
-  +0.040 ns). Setup in shift +0.555 ns (`miso`).
-- The routed database enters the ECO with setup +0.025 ns at the slow
-  corner and hold -0.042 ns at the fast corner on its own extraction
+- Setup +0.283 ns at the slow corner in `func`, hold +0.034 ns at the fast
+  corner, over both modes and all three corners (run 25: +0.279 and
+  +0.044 ns). Setup in shift +0.608 ns (`miso`).
+- The routed database enters the ECO with setup +0.010 ns at the slow
+  corner and hold -0.095 ns at the fast corner on its own extraction
   (`scripts/entry_timing.sh`), against targets of -0.43 ns and -0.1 ns
-  (run 21: -1.266 ns and -0.199 ns). The ECO then lifts two SRAM clock
-  pins, buffers nine SRAM outputs and three nets, and adds 85 hold buffers.
+  (run 25: +0.025 ns and -0.042 ns). The ECO then lifts three SRAM clock
+  pins, buffers nine SRAM outputs and two nets, and adds 99 hold buffers.
+- With the lock detector the design has 1,364 more placed cells (101,835
+  to 103,199) and 1.55% more cell area, and utilization rises from 52.32%
+  to 52.79%. Its worst
+  path reads +0.966 ns into it and +0.813 ns out of it at the slow corner
+  (`make detector-path`).
 - No slew, load or fanout miss; the worst clock pin at the typical corner
-  is 138 ps against 150.
-- Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.09% on
-  `VDD`, 0.95% on `VSS`), power (112.1 mW), gate simulation, equivalence,
+  is 61.5 ps against 150 (run 25: 138 ps).
+- Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.17% on
+  `VDD`, 1.00% on `VSS`), power (114.9 mW), gate simulation, equivalence,
   crossings, constraints and mutants pass.
-- The own checks all pass: clk skew 0.453 ns at slow and 0.263 ns at fast
-  against 0.6 ns, lane tables (worst mismatch 0.545 ns against 0.8),
-  utilization 52.32%, current density, scan shift through 4 chains of
-  2,076, no routed net above Metal5, the four-state check and the 64QAM
-  reacquisition run (+0.02 dB against 1 dB).
-- Missed: the strict antenna deck (`make antenna-strict`) finds 10 markers,
-  all on one gate input (`place40036/A` on the net `twiddle_re[14]`, Ant.b
-  from Metal3 up). The deck reads the gate's cumulative ratio at Metal3 as
-  200.04 against 200, where OpenROAD reads 199.32: the deck also counts the
-  cell's own Metal1 input pin. It stays in `signoff/pending` as
-  `antenna_strict`.
+- The strict antenna deck (`make antenna-strict`) finds no marker, and
+  neither does the same deck with its limits 10% lower (`make
+  antenna-margin`; run 25: 10 and 241 markers).
+- The own checks all pass: clk skew 0.432 ns at slow and 0.240 ns at fast
+  against 0.6 ns, lane tables (worst mismatch 0.555 ns against 0.8),
+  utilization 52.79%, current density, scan shift through 4 chains of
+  2,108 to 2,110, no routed net above Metal5, the four-state check, the
+  64QAM reacquisition run (+0.02 dB against 1 dB) and the five lock
+  detector runs.
 - Not run to the end: the sign-off `drc` with the kit's extra rules
-  (`make drc-full`, run once on run 23's GDS, whose layout run 25's equals).
-  The main deck and five of the six extra parts are clean; part 0 (the
-  abutted-tie rules pSD.e to pSD.g among others) did not finish within the
-  command's 180 minutes. It stays in `signoff/pending` as `drc_full`.
+  (`make drc-full`) on run 26's GDS. The main deck, wells, density and
+  extra parts 1, 2, 3 and 5 are clean (the back end's 615 Pad.fR markers
+  lie inside the kit's pad cells and are not counted). Parts 0 and 4 ran
+  flat on one thread each and had not finished after 2 hours. The item
+  stays in `signoff/pending` as `drc_full`.
 - The lock check reads not applicable in a clone outside the project's
   folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
 
-The table gives run 25's figures unless the row says otherwise.
-`runs/signoff.csv` is run 25's `--record` output (equal to run 23's), the
-worst path of each mode and corner is in `runs/run_25_paths.txt`, and the
-lane table, pinout,
-pointer-path figures and integration notes in `doc/` come from run 25's
+The table gives run 26's figures unless the row says otherwise.
+`runs/signoff.csv` is run 26's `--record` output, the worst path of each
+mode and corner is in `runs/run_26_paths.txt`, and the lane table, pinout,
+pointer-path figures and integration notes in `doc/` come from run 26's
 final database.
 
 | Target | Specification | Measured | Source |
@@ -88,37 +88,39 @@ final database.
 | Cycles to transform and add a frame pair | at most 8,000 | 6,208 | `signoff`, bench, workload run |
 | Dropped samples in the workload | 0 | 0 | `signoff`, bench, workload run |
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
-| Line and branch coverage | 90% | passes | `signoff`, coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (16 by the chip bench alone) | `signoff`, mutants |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 25 |
-| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 25 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 25 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 25 |
-| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 25 |
-| Utilization (cells and SRAMs over core) | 53% | 52.32%, aspect 1.097 | `scripts/utilization.tcl`, run 25 |
-| Setup, func, slow corner | no negative slack | +0.279 ns (run 21: +0.037) | `signoff`, slack, run 25 |
-| Hold, func and shift, all corners | no negative slack | +0.044 ns at fast (run 21: +0.040) | `signoff`, slack, run 25 |
-| Setup in shift, slow corner | no negative slack | +0.555 ns (`miso`) | `signoff`, slack, run 25 |
-| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.025 ns (run 21: -1.266) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 25 |
-| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.042 ns (run 21: -0.199) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 25 |
-| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 25 |
-| Clock slew | the sign-off command's limits | 138 ps worst against 150 at typical | `signoff`, clocks, run 25 |
-| clk skew, slow / fast | 0.6 ns | 0.453 ns / 0.263 ns (run 21: 0.479 / 0.373) | `scripts/clock_tree.tcl`, run 25 |
-| clk insertion, slow | 3.5 ns | 3.046 ns | `scripts/clock_tree.tcl`, run 25 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 25 |
-| Lane data-to-clock mismatch | 0.8 ns | 0.545 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 25 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 25 |
-| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 25 |
-| Static IR drop | 3% | 1.09% `VDD`, 0.95% `VSS` | `signoff`, ir, run 25 |
-| Power on the workload | none stated | 112.1 mW | `signoff`, power, run 25 |
-| Antennas | the kit's rules | passes | `signoff`, antenna, run 25 |
-| Antennas, strict deck | the kit's limit of 200, no marker | 10 markers on one gate input, ratio 200.04 at Metal3 (run 21: 0); missed | `make antenna-strict`, run 25 |
-| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 25 |
-| Antennas, strict deck 10% under the limits | none stated | 241 markers, at most 51 gate fingers | `make antenna-margin`, run 25 |
-| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 25 |
-| DRC, the kit's extra rules | no marker | 5 of 6 parts clean, part 0 not finished in 180 min | `make drc-full` on run 23's GDS (run 25's layout) |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,076 each) | `tests/scan/run.sh`, run 25 |
-| Hand-off views | all 9 built and not empty | passes (95 arcs per model) | `make views`, run 25 |
+| Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (14 by the chip bench alone) | `signoff`, mutants |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 26 |
+| 64QAM false lock found and left | none stated; aim: every run of both model sets locks | 32 of 32 in each set; chip run +0.01 dB against the locked run | `make lock`, `make false-lock`, run 26 |
+| No false detection on a locked loop | none stated; aim: none in 200,000 symbols a modulation | 0 in 800,000 per modulation | `make lock` (`tests/lock/lock_soak.py`) |
+| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 26 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 26 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 26 |
+| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 26 |
+| Utilization (cells and SRAMs over core) | 53% | 52.79%, aspect 1.097 | `scripts/utilization.tcl`, run 26 |
+| Setup, func, slow corner | no negative slack | +0.283 ns (run 25: +0.279) | `signoff`, slack, run 26 |
+| Hold, func and shift, all corners | no negative slack | +0.034 ns at fast (run 25: +0.044) | `signoff`, slack, run 26 |
+| Setup in shift, slow corner | no negative slack | +0.608 ns (`miso`) | `signoff`, slack, run 26 |
+| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.010 ns (run 25: +0.025) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 26 |
+| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.095 ns (run 25: -0.042) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 26 |
+| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 26 |
+| Clock slew | the sign-off command's limits | 61.5 ps worst against 150 at typical | `signoff`, clocks, run 26 |
+| clk skew, slow / fast | 0.6 ns | 0.432 ns / 0.240 ns (run 25: 0.453 / 0.263) | `scripts/clock_tree.tcl`, run 26 |
+| clk insertion, slow | 3.5 ns | 3.076 ns | `scripts/clock_tree.tcl`, run 26 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 26 |
+| Lane data-to-clock mismatch | 0.8 ns | 0.555 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 26 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 26 |
+| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 26 |
+| Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 26 |
+| Power on the workload | none stated | 114.9 mW | `signoff`, power, run 26 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 26 |
+| Antennas, strict deck | the kit's limit of 200, no marker | 0 markers (run 25: 10) | `make antenna-strict`, run 26 |
+| Antennas, strict deck 10% under the limits | none stated | 0 markers (run 25: 241) | `make antenna-margin`, run 26 |
+| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 26 |
+| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 26 |
+| DRC, the kit's extra rules | no marker | parts 1, 2, 3 and 5 clean; parts 0 and 4 not finished | `make drc-full`, run 26 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 26 |
+| Hand-off views | all 9 built and not empty | passes (95 arcs per model, written without the input driver) | `make views`, run 26 |
 
 ## Releases
 
@@ -140,27 +142,62 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   324cc29 are documents and records only. Its README, pending list, records,
   `runs/signoff.csv`, worst paths, lane table, pinout, integration notes
   and picture come from run 25.
+- **Release 1.2**, commit RELEASE12, holds run 26's design files, which
+  equal those of commit 7b920f3, at which run 26 was made (`make signoff
+  FLOW_THREADS=8 THREADS=8`, 8 threads pinned, with the sign-off step run
+  again after the out-of-memory kill). Against 7b920f3 the release commit
+  changes documents, records and the pending list, the shared build of the
+  chip benches (`tests/bench_lib.sh`), `scripts/detector_path.tcl` with its
+  make target, and `flow/views.tcl`, which now writes the timing models
+  without the constraints' input driver.
+  `make views` was run with the release commit's `flow/views.tcl` on run
+  26's database. No flow run was made from a clone of the release commit
+  itself. Its README, pending list, records, `runs/signoff.csv`, worst
+  paths, lane table, pinout, integration notes and picture come from run 26.
 
-After release 1.1 the flow's antenna repair keeps a margin of 10% under
-each limit by raising the layers' antenna area factors for the repair
-(`flow/antenna_margin.tcl`; `repair_antennas -ratio_margin` did not act).
-On run 25's databases it finds 23 nets within the margin on the routed
-design, and 203 violations at global route where the kit's limits give 172,
-all repaired there. A trial on to detailed routing left 18 nets within the
-margin, 1 after one repair pass and none after two. It has not yet been
-through a full run.
+Release notes of 1.2, against 1.1:
 
-After release 1.1 the RTL also holds the lock detector of section 4.3.7 of
-the specification, with `LOCK_STATUS`, `LOCK_CONTROL` and the averager's
-`HOST_UNCONFIRMED` flag (Marchena-PNA Interface). The model, the unit
-benches, the five chip runs and the sign-off command's bench, coverage and
-mutant checks pass on it. Its reasons and the review of the change are in
-`doc/design_review.rst` section 5. By `scripts/unit_timing.sh` at the slow
-corner it adds about 1,230 cells over the changed modules (`carrier_loop`
-11,110 to 12,223, `spectral_avg` +47, `reg_bank` +31, `rrc_regen` +21,
-`phase_cordic` +14), and it has not been laid out: every layout figure in
-this README is release 1.1's, without the detector. Release 1.2 needs that
-layout run.
+- Function: `carrier_loop` measures the power of its own decision error
+  over windows of 1,024 decisions and starts acquisition again when a
+  window stays at the level of random decisions (specification section
+  4.3.7). Restarts in a row start from 0, +4,096 and -4,096 units of
+  frequency; after three in a row or eight since the last reset the state
+  is `FALSE_LOCK`. No phase sample is taken while the loop is known to be
+  off lock, and the averager holds each frame pair until the next verdict.
+  The carrier loop's 10-cycle bound is unchanged.
+- Ports and registers: no pin changes. `LOCK_STATUS` (0x0009, `STATE` and
+  `REACQUISITIONS`), `LOCK_CONTROL` (0x000A, `ENABLE`, reset 1),
+  `FALSE_LOCK` in `STATUS` bit 14 and `HOST_UNCONFIRMED` in `AVG_STATUS`
+  bit 4 are new (Marchena-PNA Interface, sections 4.7 and 6.1).
+  `doc/integration.rst` section 5.3 says how the host reads the lock state
+  and what it does with it.
+- Lock figures: in the model at the reset gains with 4 taps, all 32 runs of
+  the 64QAM design set and all 32 of the check set lock (9 and 6 of them
+  stay on a false lock without the detector), each with its first settled
+  frame pair within 0.34 dB of the locked run over all bins, and at worst
+  12,288 symbols to `LOCKED` (983 us); no false detection in 800,000
+  symbols per modulation (`make lock`). On the chip testbench the run from
+  design-set run 3, which stays on a false lock with release 1.1's RTL,
+  restarts once and reaches a first settled pair 0.01 dB from the locked
+  run, and the four other lock runs pass (`make false-lock`; run 26's own
+  checks).
+- Layout: the same floorplan and outline. 1,364 more placed cells, 52.79%
+  utilization (52.32%), setup +0.283 ns and hold +0.034 ns at sign-off, the
+  routed database entering the ECO at +0.010 ns setup and -0.095 ns hold.
+  The detector's worst paths read +0.966 ns in and +0.813 ns out.
+- Antennas: the repair now keeps a margin of 10% under each limit by
+  raising the layers' antenna area factors for the repair
+  (`flow/antenna_margin.tcl`; `repair_antennas -ratio_margin` did not act).
+  The strict antenna deck finds no marker on run 26's GDS (run 25: 10),
+  nor does it with its limits 10% lower (run 25: 241).
+- Views: the timing models leave the input driver of the constraints out
+  (run 25's fast model read 0.17 ns more on `miso`'s clock-to-output and
+  on the `clk` insertion with it).
+- Signed off in the command's sense: nothing (`SIGNOFF OPEN`, routing open
+  as a fault of the command). Every other check of the command and every
+  own check passes.
+- Open: parts 0 and 4 of the kit's extra DRC rules on run 26's GDS (see
+  Status).
 
 Release notes of 1.1, against 1.0:
 
@@ -188,34 +225,38 @@ Release notes of 1.1, against 1.0:
 
 Known weaknesses, found by reasoning or by the checks, and not yet answered:
 
-- The clock tree itself leaves 0.578 ns of skew after the tree step with
-  placement parasitics (runs 23 and 25; run 21: 0.504 ns). The early end is
-  three SRAM clock pins high on the trunk and the late end the gated FFT
-  datapath tree; lifting the early end in the tree step cost setup at
-  global route (run 24), and the ECO lifts two SRAM clock pins to reach
-  0.466 ns on its extraction.
+- The clock tree itself leaves 0.545 ns of skew after the tree step with
+  placement parasitics in run 26 (runs 23 and 25: 0.578 ns; run 21: 0.504
+  ns). The early end is SRAM clock pins high on the trunk and the late end
+  the gated FFT datapath tree; lifting the early end in the tree step cost
+  setup at global route (run 24), and the ECO lifts three SRAM clock pins
+  to reach 0.452 ns on its extraction.
 - The corridor between the lower FFT SRAMs holds about 1,000 standard cells
   by design (specification section 6.4).
-- The flow's antenna repair keeps no margin below the kit's limits in
-  release 1.1, and its detailed-route hook reruns the router up to five
-  times, since the repair's result counts every diode of the session.
-- The worst clock pin at the typical corner is 138 ps against the sign-off
-  command's 150 ps in runs 23 and 25 (run 21: 53 ps); the last ECO mends clock pins
-  over 140 ps only.
+- The antenna margin works on the router's reading, which leaves out the
+  cell's own Metal1 input pin that the kit's deck counts (up to 3.87 on the
+  ratio, run 25's record). The 10% margin covers it, and the strict decks on
+  the GDS (no marker at the limits or 10% under them in run 26) stay the
+  only check of that reading. Each repair pass after
+  detailed routing reruns the router (2 passes, 762 s in run 26).
+- The routed database enters the ECO with hold 0.095 ns short at the fast
+  corner in run 26, 5 ps inside the -0.1 ns target (run 25: -0.042 ns).
+  The ECO's hold repair mends it, but a small change in placement could take
+  the entry past the target.
 - The repair at global route works on the worst tenth of its failing
-  endpoints (12 of 121 in runs 23 and 25); the ECO mends the rest.
+  endpoints (15 of 150 in run 26); the ECO mends the rest.
 - The ECO's setup repair stopped with `GRT-0703` in runs 15 and 18, each
   time after it had made no progress for many moves (run 15 from its 100th
   to its 580th, run 18 from its 150th to its 340th). It is held to 250
-  moves; in runs 19, 21, 23 and 25 it converged without a stall.
+  moves; in runs 19, 21, 23, 25 and 26 it converged without a stall.
 - The ECO rounds read hold with both corners loaded, which reads about
   0.05 ns more optimistic than the sign-off's fast corner; the last ECO
   reads the fast corner alone and buffered the one endpoint left under
-  0.02 ns in runs 23 and 25.
-- At the reset gains the carrier loop does not acquire 64QAM in 9 of 32
-  model runs (section 4.4.5 of the specification). The lock detector of
-  section 4.3.7 finds such a false lock and acquires again, in the model
-  (`make lock`) and in the RTL. Its five chip runs (`make false-lock`, also
+  0.02 ns in runs 23, 25 and 26.
+- Without the lock detector the carrier loop does not acquire 64QAM in 9
+  of 32 model runs at the reset gains (section 4.4.5 of the specification).
+  The detector of section 4.3.7 finds such a false lock and acquires again,
+  in the model (`make lock`) and in the RTL. Its five chip runs (`make false-lock`, also
   an extra bench of the sign-off configuration) pass: `false_lock` (one
   restart, first settled pair equal to the model's, then a failed window
   whose pair reaches the host with `HOST_UNCONFIRMED`), `no_lock` (three
@@ -225,9 +266,11 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   on a new stream), `lock_bound` (`FALSE_LOCK` after 8 restarts) and
   `lock_level` (64QAM windows a few units either side of the level). The
   start values of the second and third restart in a row cannot be seen at
-  the chip's ports and are checked by the decider unit bench alone. The
-  layout figures above come from run 25 (release 1.1), before the
-  detector.
+  the chip's ports and are checked by the decider unit bench alone, and no
+  bench changes `MODULATION` between cycle 2 and cycle 9 of a symbol, so the
+  slicer's use of the copy taken in cycle 2 is not covered. A cycle slip
+  onto another valid point leaves the decision error low and is not
+  detected (specification section 4.3.7).
 - Mutants: on the RTL with the lock detector the chip bench alone catches
   26 of 30 and 14 of 20 in control, which binds at a release and meets its
   bar with no margin. The extra benches add four control catches (three by
@@ -236,25 +279,23 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   configuration), and two need inputs outside the interface timing and are
   caught by the unit benches `farrow_burst_tb` and `request_overlap_tb`
   only.
-- The timing models count the constraints' input driver into each arc (about
-  0.36 ns on `miso`'s clock-to-output), as `doc/integration.rst` says. A
-  trial that set `set_drive 0` on the inputs before `write_timing_model`
-  wrote the same delay values.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
-  over 10,000 cells. Run once on their own (`make drc-full`), their part 0
-  ran flat on one thread past the command's 180-minute time-out.
+  over 10,000 cells. Run on their own (`make drc-full`), parts 0 and 4 run
+  flat on one thread each: part 0 passed the command's 180-minute time-out
+  on run 23's GDS, and on run 26's GDS neither had finished after
+  2 hours.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
   error of -27 to -30 dB in the model on a channel with an echo of 0.1 half a
   symbol late, against about -30 dB with 6 or 8 taps (specification
   section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. `.ci/run` from a clean clone of commit 7744e23 (the lock
-  detector merged) with an empty home folder passed all 7 steps in 1,916 s
-  (32 minutes) with layout work sharing the machine, over the 20 minutes
-  aimed at: the flow to global placement took 957 s, the sign-off command's
-  bench, coverage and mutant checks 447 s, the unit tests 331 s and the
-  scan-shift simulation 126 s. At fc7a690 (release 1.1's design with the
-  antenna margin) it passed all 7 in 2,022 s.
+  in a full run. `.ci/run` from a clean clone of commit b0349d6 (release
+  1.2's code, before its documents) with an empty home folder passed all 7
+  steps in 1,904 s (32 minutes) with other work sharing the machine, over
+  the 20 minutes aimed at: the flow to global placement took 983 s, the
+  sign-off command's bench, coverage and mutant checks 417 s, the unit tests
+  298 s and the scan-shift simulation 141 s. At 7744e23 (the lock detector
+  merged) it passed all 7 in 1,916 s.
 
 ## Layout of the repository
 
@@ -284,8 +325,8 @@ and pad cells, which lies on TopMetal2 by the kit's design, as wires above
 the top signal layer (34 pad nets). That item stays open in
 `signoff/pending` as a fault of the command, and `scripts/route_layers.py`,
 run by `make own-checks`, stands in for it: no routed signal wire or via lies
-above Metal5 (0 of 98,466 nets in run 25). The check was tried again with
-signoff 1.6d on run 21's database and in runs 23 and 25 and still counts the pad
+above Metal5 (0 of 99,791 nets in run 26). The check was tried again with
+signoff 1.6d on run 21's database and in runs 23, 25 and 26 and still counts the pad
 metal.
 
 ## Use
@@ -309,6 +350,7 @@ metal.
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on the layers that reach them, on the chip GDS |
 | `make antenna-margin` | the same deck with the Ant.b and Ant.d limits 10% lower |
 | `make drc-full` | the sign-off's `drc` with the kit's extra rules (`signoff/marchena_pna_full_drc.toml`) |
+| `make detector-path` | worst path into and out of the lock detector's registers on the final database, slow corner, sign-off parasitics |
 | `scripts/worst_paths.py --run NAME --out FILE` | worst setup and hold path of each mode and corner from the sign-off command's timing reports |
 | `scripts/entry_timing.sh DB OUT` | setup and hold of a routed database before the ECO, on its own extraction, at the slow and fast corner |
 | `DESIGN_DB=... OUT_DB=... openroad -exit scripts/grt_probe.tcl` | global route of a clock-tree database with the flow's settings and no repair, for judging a floorplan change |
