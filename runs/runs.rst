@@ -119,11 +119,11 @@ Release  Commit     Run
 =======  =========  =====================================================
 1.0      193e42b    run 21's design files; run 22 made at the commit
 1.1      4878258    run 25's design files (324cc29); run 25
-1.2      RELEASE12  run 26's design files (7b920f3); run 26
+1.2      bdb6e02    run 26's design files (7b920f3); run 26
 =======  =========  =====================================================
 
 The design files of release commit 4878258 equal those of commit 324cc29,
-at which run 25 was made, and those of release commit RELEASE12 equal those
+at which run 25 was made, and those of release commit bdb6e02 equal those
 of commit 7b920f3, at which run 26 was made. No flow run was made from a
 clone of either release commit itself.
 

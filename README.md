@@ -142,7 +142,7 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   324cc29 are documents and records only. Its README, pending list, records,
   `runs/signoff.csv`, worst paths, lane table, pinout, integration notes
   and picture come from run 25.
-- **Release 1.2**, commit RELEASE12, holds run 26's design files, which
+- **Release 1.2**, commit bdb6e02, holds run 26's design files, which
   equal those of commit 7b920f3, at which run 26 was made (`make signoff
   FLOW_THREADS=8 THREADS=8`, 8 threads pinned, with the sign-off step run
   again after the out-of-memory kill). Against 7b920f3 the release commit
