@@ -197,6 +197,7 @@ module marchena_pna_tb;
   logic [1:0]  lane_msb_rising;
   logic [1:0]  lane_pause;
   longint      lane_slot [2];
+  longint      lane_limit [2];
   longint      stream_origin;
   logic        stream_on;
   logic        stream_from_file;
@@ -294,6 +295,13 @@ module marchena_pna_tb;
     forever begin
       if (lane_halted(lane)) begin
         #20.0;
+        continue;
+      end
+
+      // A lane held at its word limit sends its next word as soon as the
+      // limit rises, so a test can place single words in time.
+      if (lane_slot[lane] >= lane_limit[lane]) begin
+        wait (lane_slot[lane] < lane_limit[lane]);
         continue;
       end
 
@@ -756,11 +764,34 @@ module marchena_pna_tb;
     check_pairing("after training");
   endtask
 
+  // The last frame pair of the first average is added within 8,000 core
+  // cycles (about 870 symbols) of its end, but the swap waits for the
+  // verdict on the window after it, which ends about 1,024 symbols after the
+  // pair. The host must see the full count in the averaging bank with
+  // RELEASED still set in between.
   task automatic wait_first_swap();
-    real timeout_ns;
+    real     timeout_ns;
+    realtime limit;
+    logic    waiting_seen;
     stage = "first swap";
     timeout_ns = real'(int'(settings[5]) + SETTLE_PAIRS + 1) * PAIR_ALLOW_NS;
-    wait_register(AVG_STATUS, 32'h3, 32'h0, timeout_ns, "first bank swap");
+    limit = $realtime + timeout_ns;
+    waiting_seen = 1'b0;
+    forever begin
+      spi_read_words(AVG_STATUS, 4);
+      if (spi_buffer[0][1:0] == 2'b00) begin
+        break;
+      end
+      if (spi_buffer[0][1:0] == 2'b11 && spi_buffer[3][15:0] >= settings[5][15:0]) begin
+        waiting_seen = 1'b1;
+      end
+      if ($realtime > limit) begin
+        abort($sformatf("first bank swap: AVG_STATUS still %08h after %0.0f ns", spi_buffer[0], timeout_ns));
+      end
+    end
+    if (!waiting_seen) begin
+      error("first swap came before AVG_FRAME_PAIRS_DONE was seen at AVG_FRAME_PAIRS with RELEASED set");
+    end
     read_host_state();
     if (host_pairs !== settings[5]) begin
       error($sformatf("HOST_FRAME_PAIRS %0d after the first swap, expected %0d", host_pairs, settings[5]));
@@ -1798,6 +1829,96 @@ module marchena_pna_tb;
     training_sample = 2'b00;
   endtask
 
+  // The capture is armed while the lanes are held, lane A sends one word
+  // ahead, and a second arm is written while lane B releases the word that
+  // completes one pair. The release moves in 2.5 ns steps across the arm, so
+  // some trial arms the capture in the cycle of the pair, which must then not
+  // be stored. CAPTURE_DATA and CAPTURE_INDEX must describe one pair after
+  // every trial, whatever VALID says.
+  localparam int  CAPTURE_TRIALS = 32;
+  localparam real RELEASE_FIRST  = -10.0;
+  localparam real RELEASE_STEP   = 2.5;
+
+  task automatic check_capture_race();
+    logic [31:0] valid;
+    logic [31:0] data;
+    logic [31:0] index;
+    logic [31:0] last_index;
+    longint      expected;
+    int          met;
+    int          taken;
+    logic        written;
+    real         offset_ns;
+
+    // reference capture, then both lanes held on the same word
+    stage = "capture before the race";
+    reg_write(CAPTURE_ARM, 32'h1);
+    wait_register(CAPTURE_ARM, 32'h1, 32'h1, 20000.0, "capture before the race");
+    lane_limit[0] = ((lane_slot[0] > lane_slot[1]) ? lane_slot[0] : lane_slot[1]) + 64;
+    lane_limit[1] = lane_limit[0];
+    wait (lane_slot[0] == lane_limit[0] && lane_slot[1] == lane_limit[1]);
+    #1000.0;
+    spi_read_words(CAPTURE_DATA, 2);
+    if (spi_buffer[0] !== sample_pair(longint'(spi_buffer[1]))) begin
+      error($sformatf("capture before the race reads %08h at index %0d", spi_buffer[0], spi_buffer[1]));
+    end
+    last_index = spi_buffer[1];
+    expected = -1;
+    met = 0;
+    taken = 0;
+
+    for (int trial = 0; trial < CAPTURE_TRIALS; trial++) begin
+      offset_ns = RELEASE_FIRST + real'(trial) * RELEASE_STEP;
+      stage = $sformatf("capture race %0d, lane B %0.1f ns after the arm's last rise", trial, offset_ns);
+      reg_write(CAPTURE_ARM, 32'h1);
+      lane_limit[0]++;
+
+      spi_rise_count = 0;
+      written = 1'b0;
+      fork
+        begin
+          reg_write(CAPTURE_ARM, 32'h1);
+          written = 1'b1;
+        end
+      join_none
+      wait (spi_rise_count == 55);
+      #(40.0 + offset_ns);
+      lane_limit[1]++;
+      wait (written);
+      #500.0;
+
+      spi_read_words(CAPTURE_ARM, 3);
+      valid = spi_buffer[0];
+      data = spi_buffer[1];
+      index = spi_buffer[2];
+      if (data !== sample_pair(longint'(index))) begin
+        error($sformatf("VALID %0d, CAPTURE_DATA %08h and CAPTURE_INDEX %0d are not one pair (%08h)", valid[0],
+                        data, index, sample_pair(longint'(index))));
+      end
+
+      // each trial completes exactly one pair
+      if (expected >= 0 && index !== last_index && longint'(index) != expected) begin
+        error($sformatf("CAPTURE_INDEX %0d, expected the trial's pair %0d", index, expected));
+      end
+      if (valid[0] === 1'b1 || index !== last_index) begin
+        taken++;
+        expected = longint'(index) + 1;
+      end else begin
+        met++;
+        if (expected >= 0) begin
+          expected++;
+        end
+      end
+      last_index = index;
+    end
+
+    $display("%0.0f ns  %0d capture trials: %0d captured the released pair, %0d armed in the cycle of the pair",
+             $realtime, CAPTURE_TRIALS, taken, met);
+    if (met == 0) begin
+      error("no trial armed the capture in the cycle of a pair");
+    end
+  endtask
+
   task automatic test_lane_phase();
     logic [31:0] value;
     start_chip();
@@ -1855,6 +1976,7 @@ module marchena_pna_tb;
     end
     check_no_loss("after the new training");
     check_training_word_sample();
+    check_capture_race();
     finish_run();
   endtask
 
@@ -1923,6 +2045,8 @@ module marchena_pna_tb;
 
   task automatic lane_reset_and_retrain(input string where);
     logic [31:0] value;
+    logic [31:0] lock_before;
+    logic [31:0] expected;
     reg_write(SOFT_RESET, 32'h1);
 
     // first frame after the reset: both lanes wait for training
@@ -1930,10 +2054,20 @@ module marchena_pna_tb;
     if (value[2:0] !== 3'b000) begin
       error($sformatf("%s: STATUS %08h after a lane reset, lanes still aligned", where, value));
     end
+    reg_read(LOCK_STATUS, lock_before);
     #(random_ns(300.0));
     restart_digitizer(stream_from_file);
     wait_aligned({"lanes aligned ", where});
     check_pairing(where);
+
+    // The new stream's first decision begins an attempt, whose first verdict
+    // is 6,144 decisions away, so STATE reads 0 whatever it was before.
+    expected = {16'd0, lock_before[15:8], 8'd0};
+    reg_read(LOCK_STATUS, value);
+    if (value !== expected) begin
+      error($sformatf("%s: LOCK_STATUS %08h on the new stream and %08h after the lane reset, expected %08h", where,
+                      value, lock_before, expected));
+    end
   endtask
 
   task automatic symbol_reset_and_check(input string where);
@@ -2571,6 +2705,8 @@ module marchena_pna_tb;
     sample_count = 1;
     lane_slot[0] = 0;
     lane_slot[1] = 0;
+    lane_limit[0] = STREAM_ENDLESS;
+    lane_limit[1] = STREAM_ENDLESS;
     lane_pause = 2'b00;
     control_value = 32'd0;
     have_expected = 1'b0;
