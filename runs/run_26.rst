@@ -169,8 +169,10 @@ Part                                Markers  Note
 front end, wells, density           0        done by 09:54
 back end                            615      Pad.fR only (bond pad against pad cell)
 extra rules, parts 1, 2, 3 and 5    0        done by 09:46
-extra rules, parts 0 and 4          n/a      flat, one thread each, started at 09:00,
-                                             not finished after 2 h (at 11:00)
+extra rules, part 4                 0        latch-up rules LU.c and LU.c1, flat, one
+                                             thread, 9,483 s, done at 11:39
+extra rules, part 0                 n/a      flat, one thread, started at 09:00, not
+                                             finished after 3 h 20 min (at 12:20)
 ==================================  =======  ==========================================
 
 A run of the same deck on run 25's GDS, started at 06:45, was stopped at

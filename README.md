@@ -24,8 +24,8 @@ The sign-off command ends `SIGNOFF OPEN` on the closing run, with every
 check passing except the routing check, which stays open as a fault of the
 command (see Tools). The design is therefore **not signed off** in the
 command's sense (only `SIGNOFF PASS` is). Every target in the table below
-is met, except that parts 0 and 4 of the kit's extra DRC rules have not
-been run to the end.
+is met, except that part 0 of the kit's extra DRC rules has not been run
+to the end.
 
 Run 26 (`runs/run_26.rst`) is the closing run, the run of release 1.2 and
 the source of every layout figure below. It is `make signoff
@@ -69,10 +69,10 @@ keeps every gate 10% under the kit's limits. Its verdict:
   detector runs.
 - Not run to the end: the sign-off `drc` with the kit's extra rules
   (`make drc-full`) on run 26's GDS. The main deck, wells, density and
-  extra parts 1, 2, 3 and 5 are clean (the back end's 615 Pad.fR markers
-  lie inside the kit's pad cells and are not counted). Parts 0 and 4 ran
-  flat on one thread each and had not finished after 2 hours. The item
-  stays in `signoff/pending` as `drc_full`.
+  extra parts 1 to 5 are clean (the back end's 615 Pad.fR markers lie
+  inside the kit's pad cells and are not counted). Part 0 runs flat on one
+  thread and had not finished after 3 h 20 min. The item stays in
+  `signoff/pending` as `drc_full`.
 - The lock check reads not applicable in a clone outside the project's
   folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
 
@@ -89,7 +89,7 @@ final database.
 | Dropped samples in the workload | 0 | 0 | `signoff`, bench, workload run |
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
 | Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (14 by the chip bench alone) | `signoff`, mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (the chip bench alone 14 of 20 in run 26, 18 of 20 with the checks added after release 1.2) | `signoff`, mutants |
 | First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 26 |
 | 64QAM false lock found and left | none stated; aim: every run of both model sets locks | 32 of 32 in each set; chip run +0.01 dB against the locked run | `make lock`, `make false-lock`, run 26 |
 | No false detection on a locked loop | none stated; aim: none in 200,000 symbols a modulation | 0 in 800,000 per modulation | `make lock` (`tests/lock/lock_soak.py`) |
@@ -118,7 +118,7 @@ final database.
 | Antennas, strict deck 10% under the limits | none stated | 0 markers (run 25: 241) | `make antenna-margin`, run 26 |
 | Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 26 |
 | DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 26 |
-| DRC, the kit's extra rules | no marker | parts 1, 2, 3 and 5 clean; parts 0 and 4 not finished | `make drc-full`, run 26 |
+| DRC, the kit's extra rules | no marker | parts 1 to 5 clean; part 0 not finished after 3 h 20 min | `make drc-full`, run 26 |
 | Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 26 |
 | Hand-off views | all 9 built and not empty | passes (95 arcs per model, written without the input driver) | `make views`, run 26 |
 
@@ -196,7 +196,7 @@ Release notes of 1.2, against 1.1:
 - Signed off in the command's sense: nothing (`SIGNOFF OPEN`, routing open
   as a fault of the command). Every other check of the command and every
   own check passes.
-- Open: parts 0 and 4 of the kit's extra DRC rules on run 26's GDS (see
+- Open: part 0 of the kit's extra DRC rules on run 26's GDS (see
   Status).
 
 Release notes of 1.1, against 1.0:
@@ -271,19 +271,25 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   slicer's use of the copy taken in cycle 2 is not covered. A cycle slip
   onto another valid point leaves the decision error low and is not
   detected (specification section 4.3.7).
-- Mutants: on the RTL with the lock detector the chip bench alone catches
-  26 of 30 and 14 of 20 in control, which binds at a release and meets its
-  bar with no margin. The extra benches add four control catches (three by
-  `chip_events_tb`, one by the lock runs), for 18 of 20. Four
+- Mutants: in release 1.2 the chip bench alone catches 26 of 30 and 14 of
+  20 in control, which binds at a release and meets its bar with no
+  margin. After the release the chip bench's runs check three more things
+  that the interface states: `LOCK_STATUS` after a lane reset, the averaging
+  bank held for the verdict before the first swap, and a capture armed in
+  the cycle of a pair (the race of `chip_events_tb` brought into
+  `lane_phase`). With them the chip bench alone catches 26 of 30 and 18 of
+  20, and its twelve runs still take under 15 s together (sign-off bench,
+  coverage and mutant checks at -j 2, not yet in a full run). Four
   survivors change no output (their reasons stand in the sign-off
   configuration), and two need inputs outside the interface timing and are
   caught by the unit benches `farrow_burst_tb` and `request_overlap_tb`
   only.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells. Run on their own (`make drc-full`), parts 0 and 4 run
-  flat on one thread each: part 0 passed the command's 180-minute time-out
-  on run 23's GDS, and on run 26's GDS neither had finished after
-  2 hours.
+  flat on one thread each. On run 26's GDS part 4 (the latch-up rules LU.c
+  and LU.c1) took 2 h 38 min and found no marker, and part 0 had not
+  finished after 3 h 20 min; on run 23's GDS part 0 passed the command's
+  180-minute time-out.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
   error of -27 to -30 dB in the model on a channel with an echo of 0.1 half a
   symbol late, against about -30 dB with 6 or 8 taps (specification
