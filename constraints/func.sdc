@@ -93,16 +93,19 @@ set_multicycle_path -setup 2 -from [get_ports cs_n] -fall_to [get_clocks sclk]
 set_multicycle_path -hold 1  -from [get_ports cs_n] -fall_to [get_clocks sclk]
 
 # cs_n also enters a clk synchronizer that enables the decoder again after a
-# core reset. That path is asynchronous and is bounded twice. The clk-referenced
-# copy of the port's arrival, like rst_n, gets one core period. The
-# sclk-referenced arrival already counts 30 ns of host timing, so its bound is
-# those 30 ns plus one core period, the same 8.695 ns inside the chip.
-set cs_n_host_delay 30.0
+# core reset. That path is asynchronous. Like rst_n, it is bounded at one core
+# period through the clk-referenced copy of the port's arrival (2 ns outside
+# the chip, so at most 6.695 ns from the pad to the first stage, its setup
+# included).
 set_input_delay -clock clk -add_delay -min 0.0 [get_ports cs_n]
 set_input_delay -clock clk -add_delay -max 2.0 [get_ports cs_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_ports cs_n] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency [expr {$cs_n_host_delay + $clk_period}] \
-  -from [get_clocks sclk] -through [get_ports cs_n] -to [get_clocks clk]
+# The sclk-referenced copy of the same arrival (30 ns of host timing, for the
+# shifter's clear above) has no relation to clk at the synchronizer, and the
+# clk-referenced copy already bounds that wire, so the sclk copy is not timed
+# into clk. Without this line the general sclk-to-clk bound below would hold
+# 30 ns of host timing to one core period.
+set_false_path -from [get_clocks sclk] -through [get_ports cs_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports cs_n] -to [get_clocks clk]
 
 # miso leaves on the falling edge and is sampled on the next rise.

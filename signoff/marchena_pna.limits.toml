@@ -17,7 +17,7 @@ top_supply_layer = "TopMetal2"
 density = true                       # filled chip
 
 [timing]
-max_delay_ns = 38.695                # cs_n into its core synchronizer: 30 ns host timing plus one core period
+max_delay_ns = 8.695                 # Gray pointers and every other crossing: one core period
 
 # ---------------------------------------------------------------------------
 # Clocks
