@@ -233,6 +233,14 @@ Their meaning and reset values are given in the specification with each loop.
 ``MU`` is the equalizer's step size shift. ``REF_THRESHOLD`` is compared with
 ``|r|**2 >> 16``, where ``r`` is the reference sample in Q1.15.
 
+Each loop uses its register at the next use after the write reaches the core.
+A new ``TIMING_GAIN`` or ``CARRIER_GAIN`` acts from the next symbol, and
+``REF_THRESHOLD`` from the next phase sample. ``MU`` is applied to each of
+the four products of a tap's weight update in its own cycle, so an update in
+progress when ``EQ_STEP`` changes can mix the old and the new value, and
+every later update uses the new value. The host cannot choose the symbol at
+which a setting acts.
+
 4.5 Half window
 ---------------
 
@@ -328,13 +336,19 @@ collected when the mark comes is discarded.
 
 ``rst_n`` resets the whole chip. Three soft resets in ``SOFT_RESET`` reset one
 part alone. Writing 1 to a bit holds that reset for 16 core cycles, and the bit
-reads 1 until it ends. Writing 0 has no effect. The registers of section 4 are
-kept through every soft reset, except ``CAPTURE_ARM`` (``VALID``),
-``CAPTURE_DATA``, ``CAPTURE_INDEX`` and ``SYMBOL_START``, which the ``LANE``
-reset clears because the lane sample index restarts, and ``LOCK_STATUS``,
-which shows the carrier loop and returns to 0 with the ``SYMBOL`` reset.
-``LOCK_CONTROL`` is kept. A capture armed before a lane-pair reset is dropped
-and must be armed again.
+reads 1 until the core-side reset that it drives ends. Writing 0 has no
+effect. The registers of section 4 are
+kept through every soft reset, except the ones named below, which return to
+their reset values.
+
+The ``LANE`` reset clears ``CAPTURE_ARM`` (``VALID``), ``CAPTURE_DATA``,
+``CAPTURE_INDEX`` and ``SYMBOL_START``, because the lane sample index
+restarts. It also clears ``LANE_HIGH_WATER``, because the mark is the elastic
+buffers' own count. Every lane flush clears it in the same way, so after an
+overflow the mark starts again from 0. The ``SYMBOL`` reset clears
+``LOCK_STATUS``, which shows the carrier loop, and ``SYMBOL_CYCLES_MAX``. The
+``AVG`` reset clears ``FRAME_PAIR_CYCLES_MAX``. ``LOCK_CONTROL`` is kept. A
+capture armed before a lane-pair reset is dropped and must be armed again.
 
 =============  ================================================================
 Reset          Effect

@@ -117,12 +117,14 @@ section 4. The table below gives the behaviour that the map leaves open.
      - Set on the rising edge of ``a_overflow`` or ``b_overflow``, so a held
        overflow is one event.
    * - ``SOFT_RESET``
-     - A bit reads 1 while its 16-cycle level is asserted or its unit is
-       still in reset. ``lane_flush`` starts the lane level as a write of
-       bit 0 does, and a new start restarts the 16 cycles.
+     - A bit reads 1 while its 16-cycle level or the core-side reset that
+       it drives is asserted. The lane domains leave reset later, on their
+       own clocks. ``lane_flush`` starts the lane level as a write of bit 0
+       does, and a new start restarts the 16 cycles.
    * - ``SYMBOL_CYCLES_MAX``, ``FRAME_PAIR_CYCLES_MAX``
-     - The register keeps the largest value seen on its input since reset
-       or the last write.
+     - The register keeps the largest value seen on its input since the
+       symbol-path reset (``SYMBOL_CYCLES_MAX``) or the averager reset
+       (``FRAME_PAIR_CYCLES_MAX``). Writes are ignored.
    * - ``CAPTURE_ARM``
      - Any write gives one ``capture_arm`` pulse.
    * - ``AVG_RELEASE``

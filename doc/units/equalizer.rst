@@ -220,6 +220,10 @@ lane-pair reset             the first symbol whose decision ``m``        both cl
 ``ENABLE`` set              the first symbol that takes the new value    both cleared        0
 ==========================  ===========================================  ==================  ==========================
 
+A symbol-path reset cancels a lane-pair attempt that has not begun. A
+lane-pair reset that is still asserted when the symbol-path reset ends is
+not cancelled, and its attempt begins by the rule of the table.
+
 The counts are the restarts in a row (2 bits) and the restarts since the
 last symbol-path reset, lane-pair reset, ``MODULATION`` change or ``ENABLE``
 set (4 bits). ``A`` is the ``x_index`` of the first ``x_valid`` after
