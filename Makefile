@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit xcheck reacquire false-lock lock cases early check-floorplan scan signoff own-checks views picture detector-path clean
+.PHONY: all ci bench unit xcheck reacquire false-lock lock cases early check-floorplan scan signoff own-checks views picture detector-path bound-trial clean
 
 all: bench unit place
 
@@ -83,6 +83,11 @@ own-checks:
 	tests/reacquire/run.sh || status=1; \
 	tests/false_lock/run.sh || status=1; \
 	exit $$status
+
+# The crossing bound checks must fail on constraints that bound a Gray
+# pointer or cs_n at two core periods
+bound-trial:
+	tests/bound_trial/run.sh $(FINAL_ODB) $(SIGNOFF_OUT)
 
 # Worst path into and out of the lock detector on the final database, at the
 # slow corner with the sign-off parasitics (a report; the slack check judges)

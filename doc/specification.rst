@@ -430,12 +430,16 @@ the pad's rise and fall difference, setup and 0.4 ns of uncertainty, about
 0.9 ns.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
-core period, 8.695 ns, with ``set_false_path -hold``. No clock groups are
-declared. The one exception is ``cs_n`` into its ``clk`` synchronizer: its
-``sclk``-referenced arrival counts the 30 ns of host timing, so it is bounded
-from a ``clk``-referenced copy of the arrival instead, and the ``sclk``
-crossing stays open in the pending list. The only multicycle paths are the
-two from the fall of ``cs_n`` to the falling-edge ``miso`` register, whose
+core period, 8.695 ns, with ``set_false_path -hold``, and no bound is longer.
+No clock groups are declared. ``cs_n`` into its ``clk`` synchronizer is
+bounded from a ``clk``-referenced copy of its arrival, 2 ns outside the chip,
+like ``rst_n``. Its ``sclk``-referenced arrival, which counts 30 ns of host
+timing, is not timed into ``clk``, because it has no relation to that clock
+and the ``clk`` copy already bounds the same wire. The sign-off command's
+crossing check asks for a bound on the ``sclk`` copy as well, which no bound
+of one core period can meet, so that item stays in the pending list and
+``scripts/cs_n_bound.tcl`` checks the ``clk``-referenced bound at both corners
+in its place. The only multicycle paths are the two from the fall of ``cs_n`` to the falling-edge ``miso`` register, whose
 first edge an assertion in ``spi_slave`` covers.
 
 10 Size
@@ -487,6 +491,7 @@ Floorplan and scan targets               ``make check-floorplan``            a c
 Scan-shift simulation                    ``make scan``                       a netlist with two chain inputs swapped, and one with a scan enable tied low
 Clock skew and insertion                 ``make own-checks``                 a placed database without a tree, and a skew limit tightened to 0.01 ns
 Lane table                               ``make own-checks``                 a mismatch limit tightened to 0.1 ns
+Crossing bounds                          ``make own-checks``                 lane ``a``'s write pointer, and ``cs_n``, bounded at two core periods (``make bound-trial``)
 Utilization and die aspect               ``make own-checks``                 the placed database of run 5 (48.55%, outside 53% by more than 2 points)
 Current density                          ``make own-checks``                 a current file from an unrouted grid with default activity (Metal1 over)
 Density after fill                       ``make gds``                        the unfilled stand-in of the die (placed cells, no routing)

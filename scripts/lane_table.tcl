@@ -9,15 +9,6 @@ if {[info exists ::env(MISMATCH_LIMIT)]} {
   set mismatch_limit [expr {min($mismatch_limit, $::env(MISMATCH_LIMIT))}]
 }
 
-proc pin_of {cell name} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $name} {
-      return $pin
-    }
-  }
-  cannot_run "[get_full_name $cell] has no pin $name"
-}
-
 proc slack {port pin delay} {
   set path [find_timing_paths -from $port -to $pin -path_delay $delay]
   if {[llength $path] != 1} {

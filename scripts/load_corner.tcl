@@ -63,7 +63,12 @@ foreach library $libraries {
 # Constraints and parasitics
 # ===========================================================================
 
-read_sdc constraints/func.sdc
+# A trial copy of the constraints can stand in, for a check's bad-input test.
+set sdc constraints/func.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Placement estimates serve only while no routed layout exists, and the
@@ -122,6 +127,29 @@ proc clock_insertion {name pin} {
   set edge   [expr {$symbol eq "^" ? "rise" : "fall"}]
   set origin [get_property [sta::get_port_pin [get_ports $name]] arrival_max_$edge]
   return [list $edge [expr {[sta::time_sta_ui [$path arrival]] - $origin}]]
+}
+
+# ===========================================================================
+# Pins and bounds
+# ===========================================================================
+
+proc pin_of {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  cannot_run "[get_full_name $cell] has no pin $name"
+}
+
+# Under set_max_delay -ignore_clock_latency the timer takes the required time
+# as the bound less the endpoint's setup, counted from the launching clock
+# pin, so the bound is the required time plus setup.
+proc max_delay_bound {path} {
+  if {![$path is_path_delay]} {
+    return ""
+  }
+  return [sta::time_sta_ui [expr {[$path data_required_time] + [$path margin]}]]
 }
 
 # Arrivals are read only after one full timing update.

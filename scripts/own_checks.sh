@@ -41,10 +41,24 @@ wait $fast_lanes; status[3]=$?
 wait $layout;     status[4]=$?
 
 # ===========================================================================
+# Crossing bounds
+# ===========================================================================
+
+openroad_check pointer_slack_slow scripts/pointer_slack.tcl slow & slow_pointers=$!
+openroad_check pointer_slack_fast scripts/pointer_slack.tcl fast & fast_pointers=$!
+openroad_check cs_n_bound_slow scripts/cs_n_bound.tcl slow & slow_cs_n=$!
+wait $slow_pointers; status[6]=$?
+wait $fast_pointers; status[7]=$?
+wait $slow_cs_n;     status[8]=$?
+openroad_check cs_n_bound_fast scripts/cs_n_bound.tcl fast
+status[9]=$?
+
+# ===========================================================================
 # Verdict
 # ===========================================================================
 
-names=(clock_skew_insertion_slow clock_skew_insertion_fast lane_table_slow lane_table_fast utilization current_density)
+names=(clock_skew_insertion_slow clock_skew_insertion_fast lane_table_slow lane_table_fast utilization current_density
+       pointer_slack_slow pointer_slack_fast cs_n_bound_slow cs_n_bound_fast)
 failures=0
 for index in "${!names[@]}"; do
   name=${names[$index]}

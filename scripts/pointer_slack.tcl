@@ -4,21 +4,12 @@
 
 source scripts/load_corner.tcl
 
-# A bound below the constraints' one core period can be given for a tighter
-# reading, never a looser one.
+# A limit below one core period can be given for a tighter reading, never a
+# looser one.
 set period [get_property [get_clocks clk] period]
-set bound  $period
+set limit  $period
 if {[info exists ::env(POINTER_BOUND)]} {
-  set bound [expr {min($bound, $::env(POINTER_BOUND))}]
-}
-
-proc pin_of {cell name} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $name} {
-      return $pin
-    }
-  }
-  cannot_run "[get_full_name $cell] has no pin $name"
+  set limit [expr {min($limit, $::env(POINTER_BOUND))}]
 }
 
 # ===========================================================================
@@ -26,13 +17,11 @@ proc pin_of {cell name} {
 # ===========================================================================
 
 # Each path runs from the pointer register in one clock to the first stage of
-# its synchronizer in the other. The constraints bound it with
-# set_max_delay -ignore_clock_latency, so the slack counts no tree delay, and
-# the bound less the slack is the time that the path takes from the launching
-# clock pin, setup of the first stage included.
+# its synchronizer in the other. It takes its bound less its slack, from the
+# launching clock pin to the first stage, setup included.
 
 set failures 0
-puts [format "%-5s %-7s %-60s %-6s %8s %8s" lane pointer from to taken slack]
+puts [format "%-5s %-7s %-60s %-6s %8s %8s %8s" lane pointer from to bound taken slack]
 
 foreach lane {a b} {
   foreach {pointer launch capture} [list write rxclk_$lane clk read clk rxclk_$lane] {
@@ -52,12 +41,13 @@ foreach lane {a b} {
       if {$from_clock ne $launch || $to_clock ne $capture} {
         cannot_run "[get_full_name $stage] is timed from $from_clock to $to_clock, not from $launch to $capture"
       }
-      if {![$path is_path_delay]} {
+      set bound [max_delay_bound $path]
+      if {$bound eq ""} {
         cannot_run "the path to [get_full_name $stage] has no max delay bound"
       }
       set start [get_full_name [get_property [lindex [get_property $path points] 0] pin]]
-      set taken [expr {$period - [get_property $path slack]}]
-      set slack [expr {$bound - $taken}]
+      set taken [expr {$bound - [get_property $path slack]}]
+      set slack [expr {$limit - $taken}]
 
       # Clock nets without a tree have slews of many nanoseconds, which turn
       # the first stage's setup negative and the figures meaningless.
@@ -65,8 +55,14 @@ foreach lane {a b} {
         cannot_run "the path to [get_full_name $stage] takes [format %.3f $taken] ns, so the clocks have no tree"
       }
       regexp {g_pointer_sync\\?\[([0-3])\\?\]} [get_full_name $stage] -> bit
-      puts [format "%-5s %-7s %-60s %-6s %8.3f %8.3f" $lane $pointer $start "bit $bit" $taken $slack]
+      puts [format "%-5s %-7s %-60s %-6s %8.3f %8.3f %8.3f" $lane $pointer $start "bit $bit" $bound $taken $slack]
 
+      # A bound above one core period breaks the buffer depth argument even
+      # where the path itself is short.
+      if {$bound > $period + 1e-4} {
+        puts "FAIL  the bound of [format %.3f $bound] ns to [get_full_name $stage] is above one core period ([format %.3f $period] ns)"
+        incr failures
+      }
       if {$worst($lane/$pointer) eq "" || $slack < [lindex $worst($lane/$pointer) 0]} {
         set worst($lane/$pointer) [list $slack $taken "bit $bit"]
       }
@@ -79,7 +75,7 @@ foreach lane {a b} {
 # ===========================================================================
 
 puts ""
-puts [format "%-5s %-7s %-6s %8s %8s %8s  %s" lane pointer where taken bound slack status]
+puts [format "%-5s %-7s %-6s %8s %8s %8s  %s" lane pointer where taken limit slack status]
 foreach key [lsort [array names worst]] {
   lassign [split $key /] lane pointer
   lassign $worst($key) slack taken where
@@ -88,7 +84,7 @@ foreach key [lsort [array names worst]] {
     set status FAIL
     incr failures
   }
-  puts [format "%-5s %-7s %-6s %8.3f %8.3f %8.3f  %s" $lane $pointer $where $taken $bound $slack $status]
+  puts [format "%-5s %-7s %-6s %8.3f %8.3f %8.3f  %s" $lane $pointer $where $taken $limit $slack $status]
 }
 puts ""
 
