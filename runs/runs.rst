@@ -48,6 +48,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 24     eaaf977  4     trials to GRT    -1.20     -76.1      n/a        0         n/a    n/a
 25     324cc29  4     GDS, sign-off    +0.28     0.00       0.044      0         0/0    52.3%
 26     7b920f3  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
+27     0c78ec5  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -109,8 +110,12 @@ repeats run 23's layout exactly. It is the run of release 1.1. Run 26 is
 ``make signoff`` from a clean clone of commit 7b920f3 at 8 threads, with the
 lock detector and the antenna repair margin. Its sign-off step was ended by
 the out-of-memory killer and run again with the same command on the
-unchanged build, followed by the own checks. It is the closing run and the
-run of release 1.2.
+unchanged build, followed by the own checks. It is the run of release 1.2.
+Run 27 is ``make gds`` from a clean clone of commit 0c78ec5 at 8 threads,
+with every ``set_max_delay`` at one core period, and the sign-off run and own
+checks in the same clone at commit 6ddd1df. It repeats run 26's layout
+exactly, by every figure compared, and is the closing run and the run of
+release 1.3.
 
 Releases are marked by their commit:
 
@@ -120,12 +125,14 @@ Release  Commit     Run
 1.0      193e42b    run 21's design files; run 22 made at the commit
 1.1      4878258    run 25's design files (324cc29); run 25
 1.2      bdb6e02    run 26's design files (7b920f3); run 26
+1.3      RELEASE    run 27's design files (0c78ec5); run 27
 =======  =========  =====================================================
 
 The design files of release commit 4878258 equal those of commit 324cc29,
 at which run 25 was made, and those of release commit bdb6e02 equal those
-of commit 7b920f3, at which run 26 was made. No flow run was made from a
-clone of either release commit itself.
+of commit 7b920f3, at which run 26 was made. Those of release commit
+RELEASE equal those of commit 0c78ec5, at which run 27's flow was made. No
+flow run was made from a clone of any of these release commits itself.
 
 2 Records
 =========
@@ -155,3 +162,4 @@ clone of either release commit itself.
 .. include:: run_24.rst
 .. include:: run_25.rst
 .. include:: run_26.rst
+.. include:: run_27.rst

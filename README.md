@@ -9,9 +9,9 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 26](doc/images/routed.png)
+![Routed layout, run 27](doc/images/routed.png)
 
-The picture is the flow's final routing view of run 26, scaled down
+The picture is the flow's final routing view of run 27, scaled down
 (`make picture`): the FFT SRAMs in the north-east with a 200 um channel
 between their pairs, a 200 um corridor between the two lower SRAMs, and the
 datapath south of them, the window SRAM beside them, the delay SRAM in the
@@ -20,66 +20,69 @@ west side and the host pads on the east.
 
 ## Status
 
-The sign-off command ends `SIGNOFF OPEN` on the closing run, with every
-check passing except the routing check, which stays open as a fault of the
-command (see Tools). The design is therefore **not signed off** in the
+The sign-off command ends `SIGNOFF OPEN` on the closing run. Every check
+passes except two items that stay open as faults of the command (see Tools):
+the routing check's reading of the pads' own TopMetal2, and the crossing
+check's demand for a bound on the `sclk`-launched copy of `cs_n` into its
+`clk` synchronizer. The design is therefore **not signed off** in the
 command's sense (only `SIGNOFF PASS` is). Every target in the table below
 is met, except that part 0 of the kit's extra DRC rules has not been run
 to the end.
 
-Run 26 (`runs/run_26.rst`) is the closing run, the run of release 1.2 and
-the source of every layout figure below. It is `make signoff
-FLOW_THREADS=8 THREADS=8` from a clean clone of commit 7b920f3 with an
-empty build folder: synthesis to GDS in 2 h 0 min, every stage at 8
-threads. Its sign-off step was ended by the kernel's out-of-memory killer
-while other work held the machine's memory, and the same `signoff run -j 8
---record` and `make own-checks` were run again on the unchanged build (the
-record gives the times). Against release 1.1 (run 25) it adds the lock
-detector of section 4.3.7 of the specification and an antenna repair that
-keeps every gate 10% under the kit's limits. Its verdict:
+Run 27 (`runs/run_27.rst`) is the closing run, the run of release 1.3 and
+the source of every layout figure below. It signs off the design with the
+delivered constraints, in which every `set_max_delay` is one core period
+(8.695 ns). Its flow is `make gds FLOW_THREADS=8 THREADS=8` from a clean
+clone of commit 0c78ec5 with an empty build folder (3 h 22 min, every stage
+at 8 threads), which rebuilt run 26's layout: every stage figure and every
+worst path compared equals run 26's. The sign-off run (`signoff run -j 8
+--record`) and the own checks were run in the same clone at commit 6ddd1df,
+which adds only checks, documents and the pending rows. Its verdict:
 
-    SIGNOFF OPEN marchena_pna (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN marchena_pna (not signed off): 26 passed; open: routing, constrained; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 - Setup +0.283 ns at the slow corner in `func`, hold +0.034 ns at the fast
-  corner, over both modes and all three corners (run 25: +0.279 and
-  +0.044 ns). Setup in shift +0.608 ns (`miso`).
+  corner, over both modes and all three corners. Setup in shift +0.608 ns
+  (`miso`). Every figure and worst path equals run 26's.
 - The routed database enters the ECO with setup +0.010 ns at the slow
   corner and hold -0.095 ns at the fast corner on its own extraction
-  (`scripts/entry_timing.sh`), against targets of -0.43 ns and -0.1 ns
-  (run 25: +0.025 ns and -0.042 ns). The ECO then lifts three SRAM clock
-  pins, buffers nine SRAM outputs and two nets, and adds 99 hold buffers.
-- With the lock detector the design has 1,364 more placed cells (101,835
-  to 103,199) and 1.55% more cell area, and utilization rises from 52.32%
-  to 52.79%. Its worst
-  path reads +0.966 ns into it and +0.813 ns out of it at the slow corner
-  (`make detector-path`).
+  (`scripts/entry_timing.sh`), against targets of -0.43 ns and -0.1 ns.
+  The ECO then lifts three SRAM clock pins, buffers nine SRAM outputs and
+  two nets, and adds 99 hold buffers.
+- Every `set_max_delay` is one core period, and the `sdc` check reads a
+  longest bound of 8.695 ns. The Gray pointer paths take at most 1.520 ns
+  at the slow corner and the `cs_n` path 3.444 ns (2 ns of it outside the
+  chip), against 8.695 ns (`scripts/pointer_slack.tcl`,
+  `scripts/cs_n_bound.tcl`), and both checks fail on trial constraints with
+  a bound of two core periods (`make bound-trial`).
 - No slew, load or fanout miss; the worst clock pin at the typical corner
-  is 61.5 ps against 150 (run 25: 138 ps).
+  is 61.5 ps against 150.
 - Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.17% on
   `VDD`, 1.00% on `VSS`), power (114.9 mW), gate simulation, equivalence,
-  crossings, constraints and mutants pass.
+  clock-domain crossings, the other constraint checks and mutants pass.
 - The strict antenna deck (`make antenna-strict`) finds no marker, and
   neither does the same deck with its limits 10% lower (`make
-  antenna-margin`; run 25: 10 and 241 markers).
+  antenna-margin`).
 - The own checks all pass: clk skew 0.432 ns at slow and 0.240 ns at fast
-  against 0.6 ns, lane tables (worst mismatch 0.555 ns against 0.8),
-  utilization 52.79%, current density, scan shift through 4 chains of
-  2,108 to 2,110, no routed net above Metal5, the four-state check, the
-  64QAM reacquisition run (+0.02 dB against 1 dB) and the five lock
-  detector runs.
+  against 0.6 ns, lane tables (worst mismatch 0.555 ns against 0.8), the
+  pointer and `cs_n` bounds at both corners, utilization 52.79%, current
+  density, scan shift through 4 chains of 2,108 to 2,110, no routed net
+  above Metal5, the four-state check and the 64QAM reacquisition run
+  (+0.02 dB against 1 dB). The five lock detector runs were still building
+  at this commit (they passed on run 26, and `make false-lock` runs them).
 - Not run to the end: the sign-off `drc` with the kit's extra rules
-  (`make drc-full`) on run 26's GDS. The main deck, wells, density and
-  extra parts 1 to 5 are clean (the back end's 615 Pad.fR markers lie
-  inside the kit's pad cells and are not counted). Part 0 runs flat on one
-  thread and had not finished after 3 h 20 min. The item stays in
-  `signoff/pending` as `drc_full`.
+  (`make drc-full`). It was not started on run 27's GDS. On run 26's GDS,
+  whose flow run 27 repeated with equal figures, the main deck, wells, density and extra parts 1 to 5 are
+  clean (the back end's 615 Pad.fR markers lie inside the kit's pad cells
+  and are not counted), and part 0, flat on one thread, had not finished
+  after 3 h 20 min. The item stays in `signoff/pending` as `drc_full`.
 - The lock check reads not applicable in a clone outside the project's
   folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
 
-The table gives run 26's figures unless the row says otherwise.
-`runs/signoff.csv` is run 26's `--record` output, the worst path of each
-mode and corner is in `runs/run_26_paths.txt`, and the lane table, pinout,
-pointer-path figures and integration notes in `doc/` come from run 26's
+The table gives run 27's figures unless the row says otherwise.
+`runs/signoff.csv` is run 27's `--record` output, the worst path of each
+mode and corner is in `runs/run_27_paths.txt`, and the lane table, pinout,
+pointer-path figures and integration notes in `doc/` come from run 27's
 final database.
 
 | Target | Specification | Measured | Source |
@@ -88,39 +91,40 @@ final database.
 | Cycles to transform and add a frame pair | at most 8,000 | 6,208 | `signoff`, bench, workload run |
 | Dropped samples in the workload | 0 | 0 | `signoff`, bench, workload run |
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
-| Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 (the chip bench alone 14 of 20 in run 26, 18 of 20 with the checks added after release 1.2) | `signoff`, mutants |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 26 |
+| Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage, run 27 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20, the chip bench alone too | `signoff`, mutants, run 27 |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 27 |
 | 64QAM false lock found and left | none stated; aim: every run of both model sets locks | 32 of 32 in each set; chip run +0.01 dB against the locked run | `make lock`, `make false-lock`, run 26 |
 | No false detection on a locked loop | none stated; aim: none in 200,000 symbols a modulation | 0 in 800,000 per modulation | `make lock` (`tests/lock/lock_soak.py`) |
-| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 26 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 26 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 26 |
-| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 26 |
-| Utilization (cells and SRAMs over core) | 53% | 52.79%, aspect 1.097 | `scripts/utilization.tcl`, run 26 |
-| Setup, func, slow corner | no negative slack | +0.283 ns (run 25: +0.279) | `signoff`, slack, run 26 |
-| Hold, func and shift, all corners | no negative slack | +0.034 ns at fast (run 25: +0.044) | `signoff`, slack, run 26 |
-| Setup in shift, slow corner | no negative slack | +0.608 ns (`miso`) | `signoff`, slack, run 26 |
-| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.010 ns (run 25: +0.025) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 26 |
-| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.095 ns (run 25: -0.042) | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 26 |
-| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 26 |
-| Clock slew | the sign-off command's limits | 61.5 ps worst against 150 at typical | `signoff`, clocks, run 26 |
-| clk skew, slow / fast | 0.6 ns | 0.432 ns / 0.240 ns (run 25: 0.453 / 0.263) | `scripts/clock_tree.tcl`, run 26 |
-| clk insertion, slow | 3.5 ns | 3.076 ns | `scripts/clock_tree.tcl`, run 26 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 26 |
-| Lane data-to-clock mismatch | 0.8 ns | 0.555 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 26 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 26 |
-| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 26 |
-| Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 26 |
-| Power on the workload | none stated | 114.9 mW | `signoff`, power, run 26 |
-| Antennas | the kit's rules | passes | `signoff`, antenna, run 26 |
-| Antennas, strict deck | the kit's limit of 200, no marker | 0 markers (run 25: 10) | `make antenna-strict`, run 26 |
-| Antennas, strict deck 10% under the limits | none stated | 0 markers (run 25: 241) | `make antenna-margin`, run 26 |
-| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 26 |
-| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 26 |
-| DRC, the kit's extra rules | no marker | parts 1 to 5 clean; part 0 not finished after 3 h 20 min | `make drc-full`, run 26 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 26 |
-| Hand-off views | all 9 built and not empty | passes (95 arcs per model, written without the input driver) | `make views`, run 26 |
+| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 27 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 27 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 27 |
+| Crossing bounds | one core period (8.695 ns) on every crossing | longest `set_max_delay` 8.695 ns; Gray pointer paths 1.520 ns and `cs_n` 3.444 ns at slow | `signoff`, sdc; `scripts/pointer_slack.tcl` and `scripts/cs_n_bound.tcl`, run 27 |
+| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 27 |
+| Utilization (cells and SRAMs over core) | 53% | 52.79%, aspect 1.097 | `scripts/utilization.tcl`, run 27 |
+| Setup, func, slow corner | no negative slack | +0.283 ns | `signoff`, slack, run 27 |
+| Hold, func and shift, all corners | no negative slack | +0.034 ns at fast | `signoff`, slack, run 27 |
+| Setup in shift, slow corner | no negative slack | +0.608 ns (`miso`) | `signoff`, slack, run 27 |
+| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.010 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 27 |
+| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.095 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 27 |
+| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 27 |
+| Clock slew | the sign-off command's limits | 61.5 ps worst against 150 at typical | `signoff`, clocks, run 27 |
+| clk skew, slow / fast | 0.6 ns | 0.432 ns / 0.240 ns | `scripts/clock_tree.tcl`, run 27 |
+| clk insertion, slow | 3.5 ns | 3.076 ns | `scripts/clock_tree.tcl`, run 27 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 27 |
+| Lane data-to-clock mismatch | 0.8 ns | 0.555 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 27 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 27 |
+| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 27 |
+| Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 27 |
+| Power on the workload | none stated | 114.9 mW | `signoff`, power, run 27 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 27 |
+| Antennas, strict deck | the kit's limit of 200, no marker | 0 markers | `make antenna-strict`, run 27 |
+| Antennas, strict deck 10% under the limits | none stated | 0 markers | `make antenna-margin`, run 27 |
+| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 27 |
+| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 27 |
+| DRC, the kit's extra rules | no marker | not run on run 27's GDS; on run 26's, parts 1 to 5 clean and part 0 not finished after 3 h 20 min | `make drc-full`, run 26 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 27 |
+| Hand-off views | all 9 built and not empty | passes on run 26's database (95 arcs per model, written without the input driver); not run on run 27's | `make views`, run 26 |
 
 ## Releases
 
@@ -154,6 +158,49 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   26's database. No flow run was made from a clone of the release commit
   itself. Its README, pending list, records, `runs/signoff.csv`, worst
   paths, lane table, pinout, integration notes and picture come from run 26.
+- **Release 1.3**, commit RELEASE_COMMIT, holds run 27's design files. Its flow
+  was made at commit 0c78ec5 (`make gds FLOW_THREADS=8 THREADS=8`, 8
+  threads pinned) and its sign-off and own checks at commit 6ddd1df, which
+  changes no design or flow file. Against 6ddd1df the release commit
+  changes documents, records and the pending list. No flow run was made
+  from a clone of the release commit itself. Its README, pending list,
+  records, `runs/signoff.csv`, worst paths, lane table, pinout, integration
+  notes and picture come from run 27. `make views` and `make
+  detector-path` were not run on run 27's database, whose layout repeats
+  run 26's, on which both were run.
+
+Release notes of 1.3, against 1.2:
+
+- Constraints: every `set_max_delay` is one core period (8.695 ns), as the
+  specification's limit requires, and the sign-off reads a longest bound of
+  8.695 ns. `cs_n` into its `clk` synchronizer is bounded through the
+  `clk`-referenced copy of its arrival, and the `sclk`-referenced copy,
+  which counts 30 ns of host timing, is taken out of the `clk` timing by a
+  cross-clock false path. The delivered `func.sdc` differs from release
+  1.2's in those lines only.
+- Checks: `scripts/pointer_slack.tcl` reads each Gray pointer path's own
+  bound, fails on a bound above one core period and takes each path's time
+  from that bound. `scripts/cs_n_bound.tcl` holds the `cs_n` path to one
+  core period. Both run at the slow and the fast corner in `make
+  own-checks`, and `make bound-trial` shows both failing on a bound of two
+  core periods.
+- Sign-off: the command's crossing check asks for a bound on the
+  `sclk`-launched `cs_n` path that no bound of one core period can meet,
+  and stays open as a fault of the command, with `scripts/cs_n_bound.tcl`
+  in its place.
+- Layout: unchanged. Run 27 rebuilt run 26's layout, with equal figures at
+  every stage compared and equal worst paths at sign-off.
+- Documents: the Interface and the Specification now state which registers
+  the soft resets clear, the `SOFT_RESET` readback, when a loop setting acts,
+  the cancelled lane-pair attempt under a symbol-path reset, the swap
+  decision at the end of a pass, and which averager shifts round or
+  truncate.
+- The chip bench's checks added after release 1.2 are in this release's
+  sign-off run.
+- Signed off in the command's sense: nothing (`SIGNOFF OPEN`, with the
+  routing and crossing items open as faults of the command). Every other
+  check of the command and every own check passes.
+- Open: part 0 of the kit's extra DRC rules (see Status).
 
 Release notes of 1.2, against 1.1:
 
@@ -271,19 +318,14 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   slicer's use of the copy taken in cycle 2 is not covered. A cycle slip
   onto another valid point leaves the decision error low and is not
   detected (specification section 4.3.7).
-- Mutants: in release 1.2 the chip bench alone catches 26 of 30 and 14 of
-  20 in control, which binds at a release and meets its bar with no
-  margin. After the release the chip bench's runs check three more things
-  that the interface states: `LOCK_STATUS` after a lane reset, the averaging
-  bank held for the verdict before the first swap, and a capture armed in
-  the cycle of a pair (the race of `chip_events_tb` brought into
-  `lane_phase`). With them the chip bench alone catches 26 of 30 and 18 of
-  20, and its twelve runs still take under 15 s together (sign-off bench,
-  coverage and mutant checks at -j 2, not yet in a full run). Four
-  survivors change no output (their reasons stand in the sign-off
-  configuration), and two need inputs outside the interface timing and are
-  caught by the unit benches `farrow_burst_tb` and `request_overlap_tb`
-  only.
+- Mutants: the chip bench alone catches 26 of 30 and 18 of 20 in control
+  in run 27 (release 1.2: 14 of 20 in control, at its bar with no margin),
+  with the runs added after release 1.2 that check `LOCK_STATUS` after a
+  lane reset, the averaging bank held for the verdict before the first
+  swap, and a capture armed in the cycle of a pair. Four survivors change
+  no output (their reasons stand in the sign-off configuration), and two
+  need inputs outside the interface timing and are caught by the unit
+  benches `farrow_burst_tb` and `request_overlap_tb` only.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells. Run on their own (`make drc-full`), parts 0 and 4 run
   flat on one thread each. On run 26's GDS part 4 (the latch-up rules LU.c
@@ -295,13 +337,13 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   symbol late, against about -30 dB with 6 or 8 taps (specification
   section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. `.ci/run` from a clean clone of commit b0349d6 (release
-  1.2's code, before its documents) with an empty home folder passed all 7
-  steps in 1,904 s (32 minutes) with other work sharing the machine, over
-  the 20 minutes aimed at: the flow to global placement took 983 s, the
-  sign-off command's bench, coverage and mutant checks 417 s, the unit tests
-  298 s and the scan-shift simulation 141 s. At 7744e23 (the lock detector
-  merged) it passed all 7 in 1,916 s.
+  in a full run. `.ci/run` from a clean clone of commit 6ddd1df with an empty
+  home folder passed all 7 steps in 5,488 s (91 minutes), far over the 20
+  minutes aimed at, while run 27's flow held 8 cores: the sign-off command's
+  bench, coverage and mutant checks took 3,071 s, the flow to global
+  placement 1,571 s, the unit tests 477 s and the scan-shift simulation
+  274 s. From a clean clone of b0349d6 with other work sharing the machine
+  it passed in 1,904 s, with those steps at 417 s, 983 s, 298 s and 141 s.
 
 ## Layout of the repository
 
@@ -335,6 +377,18 @@ above Metal5 (0 of 99,791 nets in run 26). The check was tried again with
 signoff 1.6d on run 21's database and in runs 23, 25 and 26 and still counts the pad
 metal.
 
+The command's crossing check (`constrained`, item `crossings/func`) asks for
+a `set_max_delay` on the `sclk`-launched path through `cs_n` into its `clk`
+synchronizer. That arrival counts the port's 30 ns `sclk`-referenced host
+budget, so no bound within the specification's 8.695 ns limit can be met.
+The constraints therefore bound the wire through the `clk`-referenced copy
+of the arrival and take the `sclk` copy out with a false path, which the check
+reads as no bound. The item stays open in `signoff/pending`, for the early
+run too, and `scripts/cs_n_bound.tcl`, run by `make own-checks` at both
+corners, stands in for it. Because the pending row names the whole item,
+another unbounded crossing in `func` would also show as open rather than
+failed, and only the command's printed item text would tell the two apart.
+
 ## Use
 
 | Command | Does |
@@ -351,7 +405,8 @@ metal.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make signoff` | the flow to GDS with the ECO, seal ring and fill, then `signoff run` in full and the own checks |
 | `make eco-final` | the last ECO stage alone, on a routed database after the ECO rounds |
-| `make own-checks` | clock trees, lane table, utilization, current density, scan shift, four-state check, routed layers, reacquisition and lock detector runs |
+| `make own-checks` | clock trees, lane table, utilization, current density, Gray pointer and `cs_n` crossing bounds, scan shift, four-state check, routed layers, reacquisition and lock detector runs |
+| `make bound-trial` | the two crossing bound checks on trial constraints with a Gray pointer or `cs_n` at two core periods, which they must fail |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make antenna-strict` | the kit's antenna deck with diodes counted only on the layers that reach them, on the chip GDS |
 | `make antenna-margin` | the same deck with the Ant.b and Ant.d limits 10% lower |
