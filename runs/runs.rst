@@ -125,13 +125,13 @@ Release  Commit     Run
 1.0      193e42b    run 21's design files; run 22 made at the commit
 1.1      4878258    run 25's design files (324cc29); run 25
 1.2      bdb6e02    run 26's design files (7b920f3); run 26
-1.3      RELEASE    run 27's design files (0c78ec5); run 27
+1.3      02479cc    run 27's design files (0c78ec5); run 27
 =======  =========  =====================================================
 
 The design files of release commit 4878258 equal those of commit 324cc29,
 at which run 25 was made, and those of release commit bdb6e02 equal those
 of commit 7b920f3, at which run 26 was made. Those of release commit
-RELEASE equal those of commit 0c78ec5, at which run 27's flow was made. No
+02479cc equal those of commit 0c78ec5, at which run 27's flow was made. No
 flow run was made from a clone of any of these release commits itself.
 
 2 Records

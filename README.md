@@ -158,7 +158,7 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   26's database. No flow run was made from a clone of the release commit
   itself. Its README, pending list, records, `runs/signoff.csv`, worst
   paths, lane table, pinout, integration notes and picture come from run 26.
-- **Release 1.3**, commit RELEASE_COMMIT, holds run 27's design files. Its flow
+- **Release 1.3**, commit 02479cc, holds run 27's design files. Its flow
   was made at commit 0c78ec5 (`make gds FLOW_THREADS=8 THREADS=8`, 8
   threads pinned) and its sign-off and own checks at commit 6ddd1df, which
   changes no design or flow file. Against 6ddd1df the release commit
