@@ -49,6 +49,7 @@ Run    Commit   Taps  Stage reached    WNS (ns)  TNS (ns)   Hold (ns)  Overflow 
 25     324cc29  4     GDS, sign-off    +0.28     0.00       0.044      0         0/0    52.3%
 26     7b920f3  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
 27     0c78ec5  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
+28     bfd903d  4     GDS, sign-off    +0.28     0.00       0.034      0         0/0    52.8%
 =====  =======  ====  ===============  ========  =========  =========  ========  =====  ======
 
 Run 1 brought the flow up with stand-ins for the units that were not yet
@@ -114,8 +115,13 @@ unchanged build, followed by the own checks. It is the run of release 1.2.
 Run 27 is ``make gds`` from a clean clone of commit 0c78ec5 at 8 threads,
 with every ``set_max_delay`` at one core period, and the sign-off run and own
 checks in the same clone at commit 6ddd1df. It repeats run 26's layout
-exactly, by every figure compared, and is the closing run and the run of
-release 1.3.
+exactly, by every figure compared, and is the run of release 1.3.
+Run 28 is ``make gds`` at 8 threads and the sign-off run, own checks, views,
+bound trial, detector path, antenna decks and full DRC, all in the project's
+checkout at commit bfd903d with an empty build folder. It rebuilds release
+1.3 (the same design, flow and constraint files) with every figure compared
+equal to run 27's, completes the checks that run 27 left undone, and is the
+closing run.
 
 Releases are marked by their commit:
 
@@ -163,3 +169,4 @@ flow run was made from a clone of any of these release commits itself.
 .. include:: run_25.rst
 .. include:: run_26.rst
 .. include:: run_27.rst
+.. include:: run_28.rst

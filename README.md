@@ -9,10 +9,10 @@ averages the phase spectrum over many frames. A host reads the averaged
 spectrum and its peak hold over SPI. The core runs at 115 MHz with eight SRAMs
 inside a pad ring.
 
-![Routed layout, run 27](doc/images/routed.png)
+![Routed layout, runs 27 and 28](doc/images/routed.png)
 
 The picture is the flow's final routing view of run 27, scaled down
-(`make picture`): the FFT SRAMs in the north-east with a 200 um channel
+(`make picture`; run 28's gives the same file): the FFT SRAMs in the north-east with a 200 um channel
 between their pairs, a 200 um corridor between the two lower SRAMs, and the
 datapath south of them, the window SRAM beside them, the delay SRAM in the
 centre and the two bin SRAMs on the south edge, with the lane pads on the
@@ -29,21 +29,23 @@ command's sense (only `SIGNOFF PASS` is). Every target in the table below
 is met, except that part 0 of the kit's extra DRC rules has not been run
 to the end.
 
-Run 27 (`runs/run_27.rst`) is the closing run, the run of release 1.3 and
-the source of every layout figure below. It signs off the design with the
-delivered constraints, in which every `set_max_delay` is one core period
-(8.695 ns). Its flow is `make gds FLOW_THREADS=8 THREADS=8` from a clean
-clone of commit 0c78ec5 with an empty build folder (3 h 22 min, every stage
-at 8 threads), which rebuilt run 26's layout: every stage figure and every
-worst path compared equals run 26's. The sign-off run (`signoff run -j 8
---record`) and the own checks were run in the same clone at commit 6ddd1df,
-which adds only checks, documents and the pending rows. Its verdict:
+Run 28 (`runs/run_28.rst`) is the closing run and the source of every
+layout figure below. It rebuilt release 1.3 from committed files: `make gds
+FLOW_THREADS=8 THREADS=8` in the project's checkout at commit bfd903d with
+an empty build folder (2 h 10 min, every stage at 8 threads), then `signoff
+run -j 8 --record`, the own checks, the views, the bound trial, the
+detector path, the antenna decks and the full DRC on that build. Commit
+bfd903d holds the design, flow and constraint files of run 27 (flow at
+0c78ec5, sign-off at 6ddd1df), the run of release 1.3, and run 28 repeated
+run 27's layout: every stage figure, worst path, own-check figure and
+recorded sign-off figure compared equals run 27's. Its verdict, in which
+every `set_max_delay` is one core period (8.695 ns):
 
-    SIGNOFF OPEN marchena_pna (not signed off): 26 passed; open: routing, constrained; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN marchena_pna (not signed off): 27 passed; open: routing, constrained; not applicable: frozen, rebuilt, levels, faults, record
 
 - Setup +0.283 ns at the slow corner in `func`, hold +0.034 ns at the fast
   corner, over both modes and all three corners. Setup in shift +0.608 ns
-  (`miso`). Every figure and worst path equals run 26's.
+  (`miso`).
 - The routed database enters the ECO with setup +0.010 ns at the slow
   corner and hold -0.095 ns at the fast corner on its own extraction
   (`scripts/entry_timing.sh`), against targets of -0.43 ns and -0.1 ns.
@@ -59,31 +61,34 @@ which adds only checks, documents and the pending rows. Its verdict:
   is 61.5 ps against 150.
 - Antennas, LVS (27 of 27), DRC (the kit's main deck), IR drop (1.17% on
   `VDD`, 1.00% on `VSS`), power (114.9 mW), gate simulation, equivalence,
-  clock-domain crossings, the other constraint checks and mutants pass.
-- The strict antenna deck (`make antenna-strict`) finds no marker, and
-  neither does the same deck with its limits 10% lower (`make
-  antenna-margin`).
+  clock-domain crossings, the other constraint checks, mutants and the
+  comparison of the limits file with the specification's (`lock`) pass.
+- The strict antenna deck (`make antenna-strict`) and the same deck with
+  its limits 10% lower (`make antenna-margin`) found no marker on run 27's
+  GDS; on run 28's they were still running at this commit.
 - The own checks all pass: clk skew 0.432 ns at slow and 0.240 ns at fast
   against 0.6 ns, lane tables (worst mismatch 0.555 ns against 0.8), the
   pointer and `cs_n` bounds at both corners, utilization 52.79%, current
   density, scan shift through 4 chains of 2,108 to 2,110, no routed net
-  above Metal5, the four-state check and the 64QAM reacquisition run
-  (+0.02 dB against 1 dB). The five lock detector runs were still building
-  at this commit (they passed on run 26, and `make false-lock` runs them).
+  above Metal5, the four-state check, the 64QAM reacquisition run
+  (+0.02 dB against 1 dB) and the five lock detector runs.
+- `make views` wrote all nine hand-off views from the final database with
+  the delivered constraints, each timing model in a session of its own
+  corner.
 - Not run to the end: the sign-off `drc` with the kit's extra rules
-  (`make drc-full`). It was not started on run 27's GDS. On run 26's GDS,
-  whose flow run 27 repeated with equal figures, the main deck, wells, density and extra parts 1 to 5 are
-  clean (the back end's 615 Pad.fR markers lie inside the kit's pad cells
-  and are not counted), and part 0, flat on one thread, had not finished
-  after 3 h 20 min. The item stays in `signoff/pending` as `drc_full`.
-- The lock check reads not applicable in a clone outside the project's
-  folder tree; `signoff lock` in the project folder reads `LOCK PASS`.
+  (`make drc-full`). On run 28's GDS the main deck, wells, density and
+  extra parts 1, 2, 3 and 5 are clean (the back end's 615 Pad.fR markers
+  lie inside the kit's pad cells and are not counted); parts 0 and 4, flat
+  on one thread each, were still running at this commit. The item stays in
+  `signoff/pending` as `drc_full`.
 
-The table gives run 27's figures unless the row says otherwise.
-`runs/signoff.csv` is run 27's `--record` output, the worst path of each
-mode and corner is in `runs/run_27_paths.txt`, and the lane table, pinout,
-pointer-path figures and integration notes in `doc/` come from run 27's
-final database.
+The table gives run 28's figures unless the row says otherwise.
+`runs/signoff.csv` is run 27's `--record` output, which run 28's equals;
+the worst path of each mode and corner is in `runs/run_27_paths.txt`, which
+run 28's reports repeat; and the lane table, pinout and picture, written
+from run 27's final database, come out byte for byte the same from run
+28's. The integration notes in `doc/` give run 27's figures, which run 28
+repeats, and run 28's views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,40 +96,40 @@ final database.
 | Cycles to transform and add a frame pair | at most 8,000 | 6,208 | `signoff`, bench, workload run |
 | Dropped samples in the workload | 0 | 0 | `signoff`, bench, workload run |
 | Bench runs | all pass, under 40 s together | 18 of 18 items | `signoff`, bench |
-| Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage, run 27 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20, the chip bench alone too | `signoff`, mutants, run 27 |
-| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 27 |
-| 64QAM false lock found and left | none stated; aim: every run of both model sets locks | 32 of 32 in each set; chip run +0.01 dB against the locked run | `make lock`, `make false-lock`, run 26 |
+| Line and branch coverage | 90% | 98.9% and 97.6% (the chip bench alone 98.1% and 96.9%) | `signoff`, coverage, run 28 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20, the chip bench alone too | `signoff`, mutants, run 28 |
+| First settled pair after a reset, each modulation | within 1 dB of the floor | model and 64QAM chip run pass (+0.02 dB; run 17's RTL read +3.85 dB) | `make unit`, `make reacquire`, run 28 |
+| 64QAM false lock found and left | none stated; aim: every run of both model sets locks | 32 of 32 in each set (model); chip run +0.01 dB against the locked run | `make lock`; `make false-lock`, run 28 |
 | No false detection on a locked loop | none stated; aim: none in 200,000 symbols a modulation | 0 in 800,000 per modulation | `make lock` (`tests/lock/lock_soak.py`) |
-| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 27 |
-| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 27 |
-| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 27 |
-| Crossing bounds | one core period (8.695 ns) on every crossing | longest `set_max_delay` 8.695 ns; Gray pointer paths 1.520 ns and `cs_n` 3.444 ns at slow | `signoff`, sdc; `scripts/pointer_slack.tcl` and `scripts/cs_n_bound.tcl`, run 27 |
-| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 27 |
-| Utilization (cells and SRAMs over core) | 53% | 52.79%, aspect 1.097 | `scripts/utilization.tcl`, run 27 |
-| Setup, func, slow corner | no negative slack | +0.283 ns | `signoff`, slack, run 27 |
-| Hold, func and shift, all corners | no negative slack | +0.034 ns at fast | `signoff`, slack, run 27 |
-| Setup in shift, slow corner | no negative slack | +0.608 ns (`miso`) | `signoff`, slack, run 27 |
-| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.010 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 27 |
-| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.095 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 27 |
-| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 27 |
-| Clock slew | the sign-off command's limits | 61.5 ps worst against 150 at typical | `signoff`, clocks, run 27 |
-| clk skew, slow / fast | 0.6 ns | 0.432 ns / 0.240 ns | `scripts/clock_tree.tcl`, run 27 |
-| clk insertion, slow | 3.5 ns | 3.076 ns | `scripts/clock_tree.tcl`, run 27 |
-| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 27 |
-| Lane data-to-clock mismatch | 0.8 ns | 0.555 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 27 |
-| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 27 |
-| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 27 |
-| Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 27 |
-| Power on the workload | none stated | 114.9 mW | `signoff`, power, run 27 |
-| Antennas | the kit's rules | passes | `signoff`, antenna, run 27 |
+| Gate simulation, synthesized and final netlists | every run passes | passes (24 of 24) | `signoff`, gatesim, run 28 |
+| Equivalence, RTL to netlists | proven | passes | `signoff`, equiv, run 28 |
+| Clock-domain crossings | every crossing listed with its scheme | passes | `signoff`, crossings, run 28 |
+| Crossing bounds | one core period (8.695 ns) on every crossing | longest `set_max_delay` 8.695 ns; Gray pointer paths 1.520 ns and `cs_n` 3.444 ns at slow | `signoff`, sdc; `scripts/pointer_slack.tcl` and `scripts/cs_n_bound.tcl`, run 28 |
+| Die area | at most 8,420,800 um2 | 8,420,800 um2 (3,040 x 2,770 um) | `signoff`, goals, run 28 |
+| Utilization (cells and SRAMs over core) | 53% | 52.79%, aspect 1.097 | `scripts/utilization.tcl`, run 28 |
+| Setup, func, slow corner | no negative slack | +0.283 ns | `signoff`, slack, run 28 |
+| Hold, func and shift, all corners | no negative slack | +0.034 ns at fast | `signoff`, slack, run 28 |
+| Setup in shift, slow corner | no negative slack | +0.608 ns (`miso`) | `signoff`, slack, run 28 |
+| Routed setup before the ECO, func, slow | no worse than -0.43 ns | +0.010 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 28 |
+| Routed hold before the ECO, func, fast | no worse than -0.1 ns | -0.095 ns | `scripts/entry_timing.sh` on `5_3_pre_eco.odb`, run 28 |
+| Slew, load, fanout | the Liberty limits | no miss | `signoff`, electrical, run 28 |
+| Clock slew | the sign-off command's limits | 61.5 ps worst against 150 at typical | `signoff`, clocks, run 28 |
+| clk skew, slow / fast | 0.6 ns | 0.432 ns / 0.240 ns | `scripts/clock_tree.tcl`, run 28 |
+| clk insertion, slow | 3.5 ns | 3.076 ns | `scripts/clock_tree.tcl`, run 28 |
+| Lane skew and insertion | 0.5 ns, 3.5 ns | passes | `scripts/clock_tree.tcl`, run 28 |
+| Lane data-to-clock mismatch | 0.8 ns | 0.555 ns worst, passes at both corners (`doc/lane_table.rst`) | `scripts/lane_table.tcl`, run 28 |
+| DC current density | the technology LEF's limits | passes | `scripts/current_density.py`, run 28 |
+| LVS | clean | passes (27 of 27 items) | `signoff`, lvs, run 28 |
+| Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 28 |
+| Power on the workload | none stated | 114.9 mW | `signoff`, power, run 28 |
+| Antennas | the kit's rules | passes | `signoff`, antenna, run 28 |
 | Antennas, strict deck | the kit's limit of 200, no marker | 0 markers | `make antenna-strict`, run 27 |
 | Antennas, strict deck 10% under the limits | none stated | 0 markers | `make antenna-margin`, run 27 |
-| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 27 |
-| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 27 |
-| DRC, the kit's extra rules | no marker | not run on run 27's GDS; on run 26's, parts 1 to 5 clean and part 0 not finished after 3 h 20 min | `make drc-full`, run 26 |
-| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 27 |
-| Hand-off views | all 9 built and not empty | passes on run 26's database (95 arcs per model, written without the input driver); not run on run 27's | `make views`, run 26 |
+| Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 28 |
+| DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 28 |
+| DRC, the kit's extra rules | no marker | main deck, wells, density and parts 1, 2, 3 and 5 clean; parts 0 and 4 running at this commit | `make drc-full`, run 28 |
+| Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 28 |
+| Hand-off views | all 9 built and not empty | passes, with the delivered constraints (95 arcs per model, written without the input driver, one corner per session) | `make views`, run 28 |
 
 ## Releases
 
@@ -165,9 +170,12 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   changes documents, records and the pending list. No flow run was made
   from a clone of the release commit itself. Its README, pending list,
   records, `runs/signoff.csv`, worst paths, lane table, pinout, integration
-  notes and picture come from run 27. `make views` and `make
-  detector-path` were not run on run 27's database, whose layout repeats
-  run 26's, on which both were run.
+  notes and picture come from run 27. Run 28 rebuilt the release's layout
+  at commit bfd903d, whose design, flow and constraint files are the
+  release's, with equal figures, and ran on it the checks that run 27 had
+  not run: the lock detector's chip runs among the own checks, `make
+  views` with the delivered constraints, `make detector-path`, `make
+  bound-trial` and the full DRC.
 
 Release notes of 1.3, against 1.2:
 
@@ -287,7 +295,7 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   only check of that reading. Each repair pass after
   detailed routing reruns the router (2 passes, 762 s in run 26).
 - The routed database enters the ECO with hold 0.095 ns short at the fast
-  corner in run 26, 5 ps inside the -0.1 ns target (run 25: -0.042 ns).
+  corner in runs 26 to 28, 5 ps inside the -0.1 ns target (run 25: -0.042 ns).
   The ECO's hold repair mends it, but a small change in placement could take
   the entry past the target.
 - The repair at global route works on the worst tenth of its failing
@@ -319,7 +327,7 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   onto another valid point leaves the decision error low and is not
   detected (specification section 4.3.7).
 - Mutants: the chip bench alone catches 26 of 30 and 18 of 20 in control
-  in run 27 (release 1.2: 14 of 20 in control, at its bar with no margin),
+  in runs 27 and 28 (release 1.2: 14 of 20 in control, at its bar with no margin),
   with the runs added after release 1.2 that check `LOCK_STATUS` after a
   lane reset, the averaging bank held for the verdict before the first
   swap, and a capture armed in the cycle of a pair. Four survivors change
@@ -337,12 +345,12 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   symbol late, against about -30 dB with 6 or 8 taps (specification
   section 10).
 - CI stops after placement, so a fault in the flow after placement shows only
-  in a full run. `.ci/run` from a clean clone of commit 6ddd1df with an empty
-  home folder passed all 7 steps in 5,488 s (91 minutes), far over the 20
-  minutes aimed at, while run 27's flow held 8 cores: the sign-off command's
-  bench, coverage and mutant checks took 3,071 s, the flow to global
-  placement 1,571 s, the unit tests 477 s and the scan-shift simulation
-  274 s. From a clean clone of b0349d6 with other work sharing the machine
+  in a full run. `.ci/run` from a clean clone of commit bfd903d with an empty
+  home folder passed all 7 steps in 4,183 s (70 minutes), far over the 20
+  minutes aimed at, while run 28's sign-off run held 8 cores: the sign-off
+  command's bench, coverage and mutant checks took 2,481 s, the flow to
+  global placement 1,152 s, the unit tests 303 s and the scan-shift
+  simulation 183 s. From a clean clone of b0349d6 with other work sharing the machine
   it passed in 1,904 s, with those steps at 417 s, 983 s, 298 s and 141 s.
 
 ## Layout of the repository
@@ -373,9 +381,9 @@ and pad cells, which lies on TopMetal2 by the kit's design, as wires above
 the top signal layer (34 pad nets). That item stays open in
 `signoff/pending` as a fault of the command, and `scripts/route_layers.py`,
 run by `make own-checks`, stands in for it: no routed signal wire or via lies
-above Metal5 (0 of 99,791 nets in run 26). The check was tried again with
-signoff 1.6d on run 21's database and in runs 23, 25 and 26 and still counts the pad
-metal.
+above Metal5 (0 of 99,791 nets in run 28). The check was tried again with
+signoff 1.6d on run 21's database and in runs 23, 25, 26, 27 and 28 and
+still counts the pad metal.
 
 The command's crossing check (`constrained`, item `crossings/func`) asks for
 a `set_max_delay` on the `sclk`-launched path through `cs_n` into its `clk`
@@ -383,8 +391,8 @@ synchronizer. That arrival counts the port's 30 ns `sclk`-referenced host
 budget, so no bound within the specification's 8.695 ns limit can be met.
 The constraints therefore bound the wire through the `clk`-referenced copy
 of the arrival and take the `sclk` copy out with a false path, which the check
-reads as no bound. The item stays open in `signoff/pending`, for the early
-run too, and `scripts/cs_n_bound.tcl`, run by `make own-checks` at both
+reads as no bound (tried again with signoff 1.6d in run 28). The item stays
+open in `signoff/pending`, for the early run too, and `scripts/cs_n_bound.tcl`, run by `make own-checks` at both
 corners, stands in for it. Because the pending row names the whole item,
 another unbounded crossing in `func` would also show as open rather than
 failed, and only the command's printed item text would tell the two apart.
