@@ -133,8 +133,8 @@ Antennas
 ~~~~~~~~
 
 ``make antenna-strict`` and ``make antenna-margin`` (2 threads each, side
-by side from 09:48) were still running when this record was first
-committed.
+by side from 09:48) on run 28's chip GDS both end with ``markers: 0``, in
+2,460 s and 2,325 s.
 
 Full DRC
 ~~~~~~~~

@@ -63,9 +63,9 @@ every `set_max_delay` is one core period (8.695 ns):
   `VDD`, 1.00% on `VSS`), power (114.9 mW), gate simulation, equivalence,
   clock-domain crossings, the other constraint checks, mutants and the
   comparison of the limits file with the specification's (`lock`) pass.
-- The strict antenna deck (`make antenna-strict`) and the same deck with
-  its limits 10% lower (`make antenna-margin`) found no marker on run 27's
-  GDS; on run 28's they were still running at this commit.
+- The strict antenna deck (`make antenna-strict`) finds no marker, and
+  neither does the same deck with its limits 10% lower (`make
+  antenna-margin`).
 - The own checks all pass: clk skew 0.432 ns at slow and 0.240 ns at fast
   against 0.6 ns, lane tables (worst mismatch 0.555 ns against 0.8), the
   pointer and `cs_n` bounds at both corners, utilization 52.79%, current
@@ -123,8 +123,8 @@ repeats, and run 28's views.
 | Static IR drop | 3% | 1.17% `VDD`, 1.00% `VSS` | `signoff`, ir, run 28 |
 | Power on the workload | none stated | 114.9 mW | `signoff`, power, run 28 |
 | Antennas | the kit's rules | passes | `signoff`, antenna, run 28 |
-| Antennas, strict deck | the kit's limit of 200, no marker | 0 markers | `make antenna-strict`, run 27 |
-| Antennas, strict deck 10% under the limits | none stated | 0 markers | `make antenna-margin`, run 27 |
+| Antennas, strict deck | the kit's limit of 200, no marker | 0 markers | `make antenna-strict`, run 28 |
+| Antennas, strict deck 10% under the limits | none stated | 0 markers | `make antenna-margin`, run 28 |
 | Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 28 |
 | DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 28 |
 | DRC, the kit's extra rules | no marker | main deck, wells, density and parts 1, 2, 3 and 5 clean; parts 0 and 4 running at this commit | `make drc-full`, run 28 |
