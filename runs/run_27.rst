@@ -39,17 +39,17 @@ Same layout as run 26
 Every stage figure that was compared equals run 26's, so the flow rebuilt
 run 26's layout from the same design files at the same thread count.
 
-==========================================  ==========================  ==========
-Figure                                      Run 27                      Run 26
-==========================================  ==========================  ==========
-global route wire length                    5,749,653 um                same
-setup after repair at global route          -0.083 ns, 121 hold buffers same
-entry into the ECO, slow setup / fast hold  +0.010 ns / -0.095 ns       same
-ECO round 1 core tree                       2.593 to 3.083 ns           same
-ECO round 2 core tree                       2.649 to 3.100 ns           same
-worst path of each mode and corner          ``runs/run_27_paths.txt``   same slacks and paths
-Gray pointer paths, slow and fast           table below                 same
-==========================================  ==========================  ==========
+==========================================  =============================  ==========
+Figure                                      Run 27                         Run 26
+==========================================  =============================  ==========
+global route wire length                    5,749,653 um                   same
+setup after repair at global route          -0.083 ns, 121 hold buffers    same
+entry into the ECO, slow setup / fast hold  +0.010 ns / -0.095 ns          same
+ECO round 1 core tree                       2.593 to 3.083 ns              same
+ECO round 2 core tree                       2.649 to 3.100 ns              same
+worst path of each mode and corner          ``runs/run_27_paths.txt``      same slacks and paths
+Gray pointer paths, slow and fast           table below                    same
+==========================================  =============================  ==========
 
 The entry figures come from ``scripts/entry_timing.sh`` on
 ``5_3_pre_eco.odb`` (2 threads); the others from the stage logs and the
