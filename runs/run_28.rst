@@ -22,12 +22,12 @@ Step                                                            Time            
 ==============================================================  ==============  ======================
 ``make gds FLOW_THREADS=8 THREADS=8``                           06:00 to 08:10  8
 ``signoff run signoff/marchena_pna.toml -j 8 --record``         08:11 to 09:47  8
-``make drc-full THREADS=4``                                     from 08:11      4
+``make drc-full THREADS=4``                                     08:11 to 11:41  4, stopped
 ``.ci/run`` in a clean clone, empty home folder                 08:16 to 09:26  up to 8
-``make views THREADS=2``, ``make detector-path THREADS=2``,     08:25 to 09:10  2
+``make views THREADS=2``, ``make detector-path THREADS=2``,     08:23 to 08:38  2
 ``make bound-trial``, on the sign-off parasitics
-``make own-checks``                                             from 09:47      1 to 3
-``make antenna-strict``, ``make antenna-margin``                from 09:48      2 each
+``make own-checks``                                             09:47 to 10:13  1 to 3
+``make antenna-strict``, ``make antenna-margin``                09:48 to 10:29  2 each
 ==============================================================  ==============  ======================
 
 The views, the detector path and the bound trial started once the sign-off
@@ -100,7 +100,7 @@ Own checks
    reacquire                    +0.02 dB against 1 dB
    false_lock                   5 of 5 runs; false_lock: first settled pair +0.01 dB against the locked run
 
-``make own-checks`` ended with status 0 at 10:16. ``make false-lock`` had
+``make own-checks`` ended with status 0 at 10:13. ``make false-lock`` had
 also been run alone in the checkout at 06:00, beside the flow, with the same
 5 of 5 (15 min 21 s).
 
@@ -139,11 +139,14 @@ by side from 09:48) on run 28's chip GDS both end with ``markers: 0``, in
 Full DRC
 ~~~~~~~~
 
-``make drc-full THREADS=4`` started at 08:11. By 09:47 the main deck (615
-Pad.fR markers inside the kit's pad cells, which the command does not count),
-the wells, density and extra parts 1, 2, 3 and 5 had ended with no marker;
-parts 0 and 4, flat on one thread each, were still running when this record
-was first committed.
+``make drc-full THREADS=4`` started at 08:11. The main deck (615 Pad.fR
+markers inside the kit's pad cells, which the command does not count), the
+wells, density and extra parts 1, 2, 3 and 5 ended by 09:19 with no marker.
+Part 4, the latch-up rules LU.c and LU.c1, flat on one thread, ended at 11:07
+with no marker (10,078 s). Part 0, also flat on one thread, had not finished
+after 3 h 22 min, and the run was stopped at 11:41 to end the session between
+runs, so the command gave no verdict and ``drc_full`` stays in
+``signoff/pending``.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -77,10 +77,11 @@ every `set_max_delay` is one core period (8.695 ns):
   corner.
 - Not run to the end: the sign-off `drc` with the kit's extra rules
   (`make drc-full`). On run 28's GDS the main deck, wells, density and
-  extra parts 1, 2, 3 and 5 are clean (the back end's 615 Pad.fR markers
-  lie inside the kit's pad cells and are not counted); parts 0 and 4, flat
-  on one thread each, were still running at this commit. The item stays in
-  `signoff/pending` as `drc_full`.
+  extra parts 1 to 5 are clean (the back end's 615 Pad.fR markers lie
+  inside the kit's pad cells and are not counted; part 4, the latch-up
+  rules, took 2 h 48 min flat on one thread), and part 0, flat on one
+  thread, had not finished after 3 h 22 min when the run was stopped. The
+  item stays in `signoff/pending` as `drc_full`.
 
 The table gives run 28's figures unless the row says otherwise.
 `runs/signoff.csv` is run 27's `--record` output, which run 28's equals;
@@ -127,7 +128,7 @@ repeats, and run 28's views.
 | Antennas, strict deck 10% under the limits | none stated | 0 markers | `make antenna-margin`, run 28 |
 | Density after fill | the kit's density rules | 0 markers | `flow/finish_gds.sh`, run 28 |
 | DRC, the kit's main deck | no marker | passes | `signoff`, drc, run 28 |
-| DRC, the kit's extra rules | no marker | main deck, wells, density and parts 1, 2, 3 and 5 clean; parts 0 and 4 running at this commit | `make drc-full`, run 28 |
+| DRC, the kit's extra rules | no marker | main deck, wells, density and parts 1 to 5 clean; part 0 not finished after 3 h 22 min | `make drc-full`, run 28 |
 | Scan shift through every chain | length in cycles equals flip-flop count | 4 of 4 chains (2,108 to 2,110) | `tests/scan/run.sh`, run 28 |
 | Hand-off views | all 9 built and not empty | passes, with the delivered constraints (95 arcs per model, written without the input driver, one corner per session) | `make views`, run 28 |
 
@@ -175,7 +176,7 @@ Each release is marked by its commit here and in `runs/runs.rst`.
   release's, with equal figures, and ran on it the checks that run 27 had
   not run: the lock detector's chip runs among the own checks, `make
   views` with the delivered constraints, `make detector-path`, `make
-  bound-trial` and the full DRC.
+  bound-trial` and the full DRC, whose part 0 did not finish.
 
 Release notes of 1.3, against 1.2:
 
@@ -336,10 +337,10 @@ Known weaknesses, found by reasoning or by the checks, and not yet answered:
   benches `farrow_burst_tb` and `request_overlap_tb` only.
 - The sign-off DRC leaves out the kit's extra rules, as a release run does
   over 10,000 cells. Run on their own (`make drc-full`), parts 0 and 4 run
-  flat on one thread each. On run 26's GDS part 4 (the latch-up rules LU.c
-  and LU.c1) took 2 h 38 min and found no marker, and part 0 had not
-  finished after 3 h 20 min; on run 23's GDS part 0 passed the command's
-  180-minute time-out.
+  flat on one thread each. On run 28's GDS part 4 (the latch-up rules LU.c
+  and LU.c1) took 2 h 48 min and found no marker (2 h 38 min on run 26's),
+  and part 0 had not finished after 3 h 22 min (3 h 20 min on run 26's);
+  on run 23's GDS part 0 passed the command's 180-minute time-out.
 - With 4 taps, chosen by the plan's size rule, the equalizer leaves a decision
   error of -27 to -30 dB in the model on a channel with an echo of 0.1 half a
   symbol late, against about -30 dB with 6 or 8 taps (specification
